@@ -170,19 +170,25 @@ check-floorplan-bad: $(BUILD)/4_1_global.odb
 # LAYOUT CHECKS
 # The routed design's own figures, at each corner: insertion delay, hold-buffer area, utilization and clock
 # arrival at the port registers. Each check reads the figures and fails on a miss.
-FIGURES := $(BUILD)/6_figures_slow.json $(BUILD)/6_figures_fast.json
+# The database is taken by its content and never remade here, so a check cannot start the flow. LAYOUT_DIR keeps
+# the figures apart from the flow's folder when another run reads it.
+LAYOUT_DB ?= $(BUILD)/6_final.odb
+LAYOUT_SPEF ?= $(LAYOUT_DB:.odb=.spef)
+LAYOUT_DIR ?= $(BUILD)
+FIGURES := $(LAYOUT_DIR)/6_figures_slow.json $(LAYOUT_DIR)/6_figures_fast.json
 
-$(BUILD)/6_figures_%.json: $(BUILD)/6_final.odb scripts/layout_figures.tcl
-	DATABASE=$< CORNER=$* SPEF=$(BUILD)/6_final.spef FIGURES=$@ $(OPENROAD) scripts/layout_figures.tcl \
-	    > $(BUILD)/6_figures_$*.log
+$(LAYOUT_DIR)/6_figures.inputs: FORCE
+	$(STAMP) $@ $(LAYOUT_DB) $(LAYOUT_SPEF) flow/setup.tcl scripts/layout_figures.tcl constraints/func.sdc
 
-$(BUILD)/6_figures_fast.json: $(BUILD)/6_figures_slow.json
+$(LAYOUT_DIR)/6_figures_%.json: $(LAYOUT_DIR)/6_figures.inputs
+	DATABASE=$(LAYOUT_DB) SPEF=$(LAYOUT_SPEF) CORNER=$* FIGURES=$@ $(OPENROAD) scripts/layout_figures.tcl \
+	    > $(LAYOUT_DIR)/6_figures_$*.log
 
 layout-checks: $(FIGURES)
 	status=0; \
 	python3 scripts/check_insertion_delay.py $(FIGURES) || status=1; \
-	python3 scripts/check_hold_buffers.py $(BUILD)/6_figures_slow.json || status=1; \
-	python3 scripts/check_utilization.py $(BUILD)/6_figures_slow.json || status=1; \
+	python3 scripts/check_hold_buffers.py $(LAYOUT_DIR)/6_figures_slow.json || status=1; \
+	python3 scripts/check_utilization.py $(LAYOUT_DIR)/6_figures_slow.json || status=1; \
 	python3 scripts/check_port_skew.py $(FIGURES) || status=1; \
 	exit $$status
 
@@ -234,9 +240,12 @@ KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 .PHONY: netlist scan-flush scan-flush-bad bist-netlist bist-netlist-bad xcheck xcheck-bad ir-drop ir-drop-bad
 netlist: $(NETLIST)
 
-$(NETLIST_DIR)/windowpane_ra.v: $(NETLIST_DB)
-	mkdir -p $(@D)
-	echo "read_db $<; write_verilog -remove_cells {sg13g2_Filler* sg13g2_Corner bondpad_70x70} $@" | \
+# As with the layout checks, the database is read and never remade here.
+$(NETLIST_DIR)/database.inputs: FORCE
+	$(STAMP) $@ $(NETLIST_DB)
+
+$(NETLIST_DIR)/windowpane_ra.v: $(NETLIST_DIR)/database.inputs
+	echo "read_db $(NETLIST_DB); write_verilog -remove_cells {sg13g2_Filler* sg13g2_Corner bondpad_70x70} $@" | \
 	    $(OPENROAD) > $(NETLIST_DIR)/write_verilog.log
 
 # The kit's flip-flop and latch models get 0.1 ns on Q, so that a flop behind clock buffers and multiplexers
@@ -283,14 +292,14 @@ xcheck-bad: $(NETLIST) $(NETLIST_MODELS)
 
 # The recount sweep's activity comes from the bench's workload run on the netlist. On the routed design, with
 # IR_SPEF set, the figures are also copied to runs/.
-ir-drop: $(NETLIST_DB) $(NETLIST)
+ir-drop: $(NETLIST_DIR)/database.inputs $(NETLIST)
 	python3 scripts/ir_workload.py $(NETLIST) --work $(NETLIST_DIR)/workload
 	python3 scripts/ir_drop.py $(NETLIST_DB) --saif $(NETLIST_DIR)/workload/recount.saif --spef "$(IR_SPEF)" \
 	    --out $(NETLIST_DIR)/ir $(if $(IR_SPEF),--excerpt runs/ir_and_hold.txt)
 
-ir-drop-bad: $(NETLIST_DB)
-	status=0; python3 scripts/ir_drop.py $< --spef "$(IR_SPEF)" --case tests/cases/ir_drop/single_pad.json \
-	    --out $(NETLIST_DIR)/ir_bad || status=$$?; \
+ir-drop-bad: $(NETLIST_DIR)/database.inputs
+	status=0; python3 scripts/ir_drop.py $(NETLIST_DB) --spef "$(IR_SPEF)" \
+	    --case tests/cases/ir_drop/single_pad.json --out $(NETLIST_DIR)/ir_bad || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "ir_drop gave exit $$status, not a miss"; exit 1; fi
 	echo "ir_drop failed on tests/cases/ir_drop/single_pad.json, as it must"
 

@@ -1,6 +1,3 @@
-# Run as: openroad -exit scripts/layout_figures.tcl, with DATABASE, CORNER (slow or fast), SPEF and FIGURES set.
-# Writes the routed design's own figures as JSON: utilization, hold-buffer area, clock insertion delay and the
-# clock arrival at port registers. The SPEF is extracted when it does not exist yet.
 set corners [list $::env(CORNER)]
 set input_db $::env(DATABASE)
 source $::env(FLOW_DIR)/setup.tcl
@@ -10,19 +7,27 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # PARASITICS
-# Each session extracts afresh: read back, the written SPEF missed over a thousand pins of the cells that the flow
-# named itself (STA-1652).
+# The routed SPEF holds nominal capacitance. The slow corner reads it with 12% more and the fast corner with 12%
+# less, the spread of the hand-off views, through a copy whose capacitance unit carries the factor. Note that
+# extract_parasitics by itself gives the timer nothing, so every wire would be left out.
 if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "placement"} {
     estimate_parasitics -placement
 } else {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-    if {![file exists $::env(SPEF)]} { write_spef $::env(SPEF) }
+    array set capacitance_factor {slow 1.12 fast 0.88}
+    set factor $capacitance_factor($::env(CORNER))
+    set spef [file rootname $::env(FIGURES)].spef
+    exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $factor PF/" $::env(SPEF) > $spef
+    if {[catch {exec grep -qx "\\*C_UNIT $factor PF" $spef}]} {
+        error "layout_figures: $::env(SPEF) does not give capacitance in pF"
+    }
+    read_spef $spef
+    report_parasitic_annotation
 }
 
 # AREAS
 # Utilization is standard cells and macros over the core, fill excluded. Hold buffers are the cells that
-# repair_timing -hold adds, which it names hold<n>.
+# repair_timing -hold adds, which it names hold<n>, and the delay cells that the clock-tree stage puts before
+# output pads, named <pad>_hold_<n>.
 proc area_of {inst} {
     set master [$inst getMaster]
     return [expr {[$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}]
@@ -37,7 +42,7 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + [area_of $inst]}]
     } elseif {[$master isCore] && ![string match sg13g2_fill_* [$master getName]]} {
         set cell_area [expr {$cell_area + [area_of $inst]}]
-        if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+        if {[regexp {^(hold|u_pad_\w+_hold_)[0-9]+$} [$inst getName]]} {
             set hold_area [expr {$hold_area + [area_of $inst]}]
             incr hold_count
         }
@@ -63,21 +68,24 @@ proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# Port registers: the registers that an input port's paths end at, or that an output port's paths start from.
+# Port registers: the registers that an input port's paths end at through a data pin, or that launch an output
+# port's paths. Paths into asynchronous resets are left out, because rst_n and spi_cs_n would otherwise make every
+# register they reset a port register. A path's pins run from its end back to the clock source.
 proc port_register_pins {clock_pins} {
     set pins {}
     foreach input [get_ports -quiet [all_inputs]] {
         foreach path_end [find_timing_paths -from $input -path_delay max -group_path_count 2000 \
                               -endpoint_path_count 1 -unique_paths_to_endpoint] {
-            set inst [get_cells -quiet -of_objects [[$path_end vertex] pin]]
+            set end_pin [[$path_end vertex] pin]
+            if {[regexp {/(RESET_B|SET_B)$} [get_full_name $end_pin]]} { continue }
+            set inst [get_cells -quiet -of_objects $end_pin]
             if {$inst ne ""} { lappend pins {*}[get_pins -quiet -of_objects $inst] }
         }
     }
     foreach output [get_ports -quiet [all_outputs]] {
         foreach path_end [find_timing_paths -to $output -path_delay max -group_path_count 2000 \
                               -endpoint_path_count 2000 -unique_paths_to_endpoint] {
-            set inst [get_cells -quiet -of_objects [lindex [[$path_end path] pins] 0]]
-            if {$inst ne ""} { lappend pins {*}[get_pins -quiet -of_objects $inst] }
+            lappend pins {*}[[$path_end path] pins]
         }
     }
     # Only registers of the clock in question count. Pin properties (clocks, is_clock) crash on some of these
