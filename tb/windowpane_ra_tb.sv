@@ -629,10 +629,11 @@ module windowpane_ra_tb;
 
   string names[$];
 
+  // third_way_columns checks the ECC rule's three-bit example in way 2 of a set, under two column spares.
   task automatic test_steps();
     watchdog_cycles = 400000;
     start_up();
-    names = {"random_sparse", "random_medium", "random_dense"};
+    names = {"random_sparse", "random_medium", "random_dense", "third_way_columns"};
     foreach (names[i])
       run_case(names[i], FULL);
   endtask
