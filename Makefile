@@ -260,33 +260,33 @@ $(NETLIST_MODELS): $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 	    $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v > $@
 
 scan-flush: $(NETLIST) $(NETLIST_MODELS)
-	python3 scripts/scan_flush.py $(NETLIST)
+	python3 scripts/scan_flush.py $(NETLIST) --models $(NETLIST_MODELS) --work $(NETLIST_DIR)/scan_flush
 
 # One case cuts a chain link, and the other clocks group 2 from scan_clk_a instead of its inversion. A bad case
 # must end in a miss (exit 1), not in a check that could not run (exit 2).
 scan-flush-bad: $(NETLIST) $(NETLIST_MODELS)
 	for case in cut_link group2_plain_clock; do \
 	    status=0; python3 scripts/scan_flush.py $(NETLIST) --case tests/cases/scan_flush/$$case.json \
-	        --work $(NETLIST_DIR)/scan_flush_$$case || status=$$?; \
+	        --models $(NETLIST_MODELS) --work $(NETLIST_DIR)/scan_flush_$$case || status=$$?; \
 	    if [ $$status -ne 1 ]; then echo "scan_flush gave exit $$status on $$case, not a miss"; exit 1; fi; \
 	    echo "scan_flush failed on tests/cases/scan_flush/$$case.json, as it must"; \
 	done
 
 bist-netlist: $(NETLIST) $(NETLIST_MODELS)
-	python3 scripts/bist_netlist.py $(NETLIST)
+	python3 scripts/bist_netlist.py $(NETLIST) --models $(NETLIST_MODELS) --work $(NETLIST_DIR)/bist
 
 bist-netlist-bad: $(NETLIST) $(NETLIST_MODELS)
 	status=0; python3 scripts/bist_netlist.py $(NETLIST) --case tests/cases/bist_netlist/fault_expected_pass.json \
-	    --work $(NETLIST_DIR)/bist_bad || status=$$?; \
+	    --models $(NETLIST_MODELS) --work $(NETLIST_DIR)/bist_bad || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "bist_netlist gave exit $$status, not a miss"; exit 1; fi
 	echo "bist_netlist failed on tests/cases/bist_netlist/fault_expected_pass.json, as it must"
 
 xcheck: $(NETLIST) $(NETLIST_MODELS)
-	python3 scripts/xcheck.py $(NETLIST)
+	python3 scripts/xcheck.py $(NETLIST) --models $(NETLIST_MODELS) --work $(NETLIST_DIR)/xcheck
 
 xcheck-bad: $(NETLIST) $(NETLIST_MODELS)
 	status=0; python3 scripts/xcheck.py $(NETLIST) --case tests/cases/xcheck/forced_x.json \
-	    --work $(NETLIST_DIR)/xcheck_bad || status=$$?; \
+	    --models $(NETLIST_MODELS) --work $(NETLIST_DIR)/xcheck_bad || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "xcheck gave exit $$status, not a miss"; exit 1; fi
 	echo "xcheck failed on tests/cases/xcheck/forced_x.json, as it must"
 
