@@ -207,7 +207,7 @@ def main():
     print(report, end="")
 
     if arguments.excerpt and arguments.spef and not arguments.case:
-        pathlib.Path(arguments.excerpt).write_text(report)
+        pathlib.Path(arguments.excerpt).write_text("Written by scripts/ir_drop.py (make ir-drop).\n\n" + report)
 
     if failures:
         print(f"IR DROP FAIL: {', '.join(failures)} did not finish, see {out}")
