@@ -15,7 +15,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 STAMP := python3 flow/stamp.py
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan pdn place cts route finish picture layout-picture check-floorplan check-floorplan-bad early ci-flow \
+.PHONY: all synth floorplan pdn place cts route eco finish picture layout-picture check-floorplan check-floorplan-bad early ci-flow \
         layout-checks layout-checks-bad signoff clean-flow FORCE
 all: finish
 
@@ -66,20 +66,23 @@ $(BUILD)/4_place.odb: $(BUILD)/4_place.inputs
 # CLOCK TREE
 cts: $(BUILD)/4_cts.odb
 
-# The tree and its repairs run with both corners loaded. Hold at the forwarded-clock outputs is then repaired in
-# a session of its own with the fast corner alone.
+# The tree is built with both corners loaded, and repaired with every mode at both corners. Hold at the
+# forwarded-clock outputs is then repaired in a session of its own with the fast corner alone.
 $(BUILD)/4_cts.inputs: $(BUILD)/4_place.odb FORCE
-	$(STAMP) $@ $< flow/setup.tcl flow/cts.tcl flow/output_hold.tcl flow/repair_constraints.tcl $(SDC_FILES)
+	$(STAMP) $@ $< flow/setup.tcl flow/cts.tcl flow/cts_repair.tcl flow/output_hold.tcl flow/repair_constraints.tcl \
+	    flow/forwarded_outputs.sdc $(SDC_FILES)
 
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.inputs
 	$(OPENROAD) flow/cts.tcl > $(BUILD)/4_cts.log
+	$(OPENROAD) flow/cts_repair.tcl > $(BUILD)/4_cts_repair.log
 	$(OPENROAD) flow/output_hold.tcl > $(BUILD)/4_cts_outputs.log
 
 # ROUTING
 route: $(BUILD)/5_2_route.odb
 
 $(BUILD)/5_1_global_route.inputs: $(BUILD)/4_cts.odb FORCE
-	$(STAMP) $@ $< flow/setup.tcl flow/global_route.tcl flow/repair_constraints.tcl $(SDC_FILES)
+	$(STAMP) $@ $< flow/setup.tcl flow/global_route.tcl flow/repair_constraints.tcl flow/forwarded_outputs.sdc \
+	    $(SDC_FILES)
 
 $(BUILD)/5_1_global_route.odb: $(BUILD)/5_1_global_route.inputs
 	$(OPENROAD) flow/global_route.tcl > $(BUILD)/5_1_global_route.log
@@ -90,13 +93,27 @@ $(BUILD)/5_2_route.inputs: $(BUILD)/5_1_global_route.odb FORCE
 $(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.inputs
 	$(OPENROAD) flow/detail_route.tcl > $(BUILD)/5_2_route.log
 
+# ECO
+# The routed design is extracted, and a last round of electrical, setup and hold repair runs on the extracted
+# wires in every mode at both corners. Only the nets on new, resized or moved cells are routed again.
+eco: $(BUILD)/5_3_eco.odb
+
+$(BUILD)/5_3_eco.inputs: $(BUILD)/5_2_route.odb FORCE
+	$(STAMP) $@ $< flow/setup.tcl flow/extract.tcl flow/eco.tcl flow/repair_constraints.tcl \
+	    flow/forwarded_outputs.sdc $(SDC_FILES)
+
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.inputs
+	EXTRACT_DB=$(BUILD)/5_2_route.odb EXTRACT_SPEF=$(BUILD)/5_3_extract.spef $(OPENROAD) flow/extract.tcl \
+	    > $(BUILD)/5_3_extract.log
+	$(OPENROAD) flow/eco.tcl > $(BUILD)/5_3_eco.log
+
 # FILL CELLS AND GDS
 # The seal ring is the kit's own generator at the die's size. stream.py merges the kit's layouts into the routed
 # DEF and adds the seal ring and density fill.
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 finish: $(BUILD)/6_final.gds
 
-$(BUILD)/6_final.inputs: $(BUILD)/5_2_route.odb FORCE
+$(BUILD)/6_final.inputs: $(BUILD)/5_3_eco.odb FORCE
 	$(STAMP) $@ $< flow/setup.tcl flow/finish.tcl
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.inputs

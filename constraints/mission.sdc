@@ -51,7 +51,9 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_clk]
 
 # spi_cs_n reaches the core domain only at the scan input of chain 1, which scan_en deselects outside shift. It is
-# bounded like an asynchronous input, with its 16 ns board delay inside the bound.
-set_max_delay 20.0 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks core_clk]
+# bounded like an asynchronous input, with its 16 ns board delay inside the bound. The bound leaves 14 ns inside
+# the die, because in test modes the chain's first flip-flop takes the scan clock about 3 ns after the pad's edge,
+# and the hold delay that this input needs there also lies on this path.
+set_max_delay 30.0 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks core_clk]
 
 source [file join [file dirname [info script]] board.sdc]

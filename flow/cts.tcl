@@ -8,26 +8,56 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # GROUP ROOTS
-# The placer leaves the four core group roots by the south test pads, which drive their scan clocks. They are
-# moved to the middle of the core, so that every group tree starts near the centre and only the 25 MHz scan clocks
-# and the core clock's root net cross the die.
+# The placer leaves the clock multiplexers and the scan clock inverters by the south test pads, which drive their
+# scan clocks. They are moved to the middle of the core, so that every group tree and the SPI tree start near the
+# centre and take the scan clocks with the same delay in test modes. Only the clock trunks then cross the die.
 set core [$block getCoreArea]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set roots {}
 foreach inst [$block getInsts] {
-    if {[regexp {u_clocks[./]u_root_[0-3][./]} [$inst getName]]} { lappend roots $inst }
+    if {[regexp {u_clocks[./](u_root_[0-3]|u_root_spi|u_test_1)[./]} [$inst getName]]} { lappend roots $inst }
+    if {[regexp {u_clocks[./]u_inv_(a|3)$} [$inst getName]]} { lappend roots $inst }
 }
-if {[llength $roots] != 4} { error "clock tree: [llength $roots] core group roots found, 4 expected" }
+if {[llength $roots] != 8} { error "clock tree: [llength $roots] clock multiplexers and inverters found, 8 expected" }
 set mux [[ord::get_db] findMaster sg13g2_mux2_2]
+set inverter [[ord::get_db] findMaster sg13g2_inv_4]
 foreach inst $roots {
-    # The wrapper's mux2_1 is too weak for the first tree buffer's wire, so the roots get the kit's mux2_2.
-    $inst swapMaster $mux
+    # The wrapper's mux2_1 and the inv_1 are too weak for the first tree buffer's wire.
+    if {[string match *mux2* [[$inst getMaster] getName]]} {
+        $inst swapMaster $mux
+    } else {
+        $inst swapMaster $inverter
+    }
     lassign [$inst getLocation] x y
-    puts [format "Group root %s moved from (%.0f, %.0f) to the core centre" [$inst getName] \
+    puts [format "Clock cell %s moved from (%.0f, %.0f) to the core centre" [$inst getName] \
         [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     $inst setLocation $centre_x $centre_y
     $inst setPlacementStatus PLACED
+}
+
+# SCAN CLOCK TRUNKS
+# The functional constraints hold the scan clocks at 0, so the tree builder leaves their nets from the south pads
+# to the centre unbuffered, which gave 2 ns edges and 4 ns of extra delay in test modes. Each gets a string of
+# buffers, one every 300 um. insert_buffer leaves the loads on the named net, so the buffers go in from the pad on.
+foreach port {scan_clk_a scan_clk_b} {
+    set pad [$block findInst u_pad_$port]
+    set trunk [[$pad findITerm p2c] getNet]
+    set pad_box [$pad getBBox]
+    set start_x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2.0 / $dbu}]
+    set start_y [expr {[$core yMin] / double($dbu) + 5.0}]
+    set end_x [expr {$centre_x / double($dbu)}]
+    set end_y [expr {$centre_y / double($dbu)}]
+    set length [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
+    set count [expr {max(1, int(ceil($length / 300.0)))}]
+    for {set index 0} {$index < $count} {incr index} {
+        set fraction [expr {double($index) / $count}]
+        set x [expr {$start_x + $fraction * ($end_x - $start_x)}]
+        set y [expr {$start_y + $fraction * ($end_y - $start_y)}]
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [$trunk getName] -location [list $x $y] \
+            -buffer_name ${port}_trunk_$index -net_name ${port}_trunk_net_$index
+    }
+    puts "Scan clock trunk: $port, $count buffers over [format %.0f $length] um"
 }
 set_placement_padding -global -left 1 -right 1
 detailed_placement
@@ -78,53 +108,3 @@ foreach item $sram_leaves {
     puts "SRAM clock: $name on [[lindex $best 0] getName], [expr {[lindex $best 1] - 1}] sinks before it"
 }
 write_db $build/4_1_tree.odb
-
-# PROPAGATED CLOCKS
-# The SDC is read again with the tree built, so that the port delays count from the clock at its pin.
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-source $::env(FLOW_DIR)/repair_constraints.tcl
-
-# The forwarded-clock outputs' setup mixes the corners here as their hold does, and setup repair stalled on a
-# 1.25 ns fr_ready miss that the slow corner alone does not show. Their setup is judged in sessions of one corner.
-set_false_path -setup -to [get_ports {fr_ready res_valid res_data*}]
-estimate_parasitics -placement
-report_clock_latency
-report_clock_skew
-
-# TIMING REPAIR
-# Setup at the slow corner, hold at the fast one. The hold margin covers the difference between placement
-# parasitics and extraction.
-repair_design
-repair_timing -setup -setup_margin 0.0 -sequence "unbuffer,sizeup,swap,buffer"
-repair_timing -hold -hold_margin 0.05
-set_placement_padding -global -left 0 -right 0
-detailed_placement -max_displacement {1000 200}
-
-# Hold buffers land where the ports' registers crowd the pads, and legalization can move them far from their
-# chain, so setup and hold are repaired once more on the legal placement.
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.0 -sequence "unbuffer,sizeup,swap,buffer"
-repair_timing -hold -hold_margin 0.05
-detailed_placement -max_displacement {1000 200}
-optimize_mirroring
-check_placement -verbose
-
-# REPORTS
-estimate_parasitics -placement
-report_design_area
-report_clock_latency
-report_clock_skew
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-foreach corner $corners {
-    puts "Corner $corner"
-    report_checks -path_delay min_max -scenes $corner -format end
-}
-report_checks -path_delay max -group_path_count 5 -format end
-report_checks -path_delay min -group_path_count 5 -format end
-report_checks -path_delay max -fields {slew cap fanout} -digits 3
-report_checks -path_delay min -fields {slew cap fanout} -digits 3
-global_connect
-write_db $build/4_1_cts.odb

@@ -1,5 +1,5 @@
 set corners {slow fast}
-set input_db $::env(BUILD)/5_2_route.odb
+set input_db $::env(BUILD)/5_3_eco.odb
 source $::env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc

@@ -1,9 +1,7 @@
 set corners {slow fast}
+set modes {func shift capture bist}
 set input_db $::env(BUILD)/4_cts.odb
 source $::env(FLOW_DIR)/setup.tcl
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-source $::env(FLOW_DIR)/repair_constraints.tcl
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll* sg13g2_dfrbp_2}
 
 # ROUTING LAYERS
@@ -22,21 +20,19 @@ global_route -congestion_iterations 100 -congestion_report_file $build/5_1_conge
 # TIMING REPAIR
 # With global-route parasitics, electrical and hold only: setup repair ran over 15 minutes here without finishing
 # its first pass, so setup is repaired after the clock tree alone. Incremental global routing stopped with GRT-0228
-# (an edge usage of 65535), so the design is routed again from the start after repair and legalization. The
-# forwarded-clock outputs' setup mixes the corners in this session, as their hold does, and is left to sign-off.
-set_false_path -setup -to [get_ports {fr_ready res_valid res_data*}]
+# (an edge usage of 65535), so the design is routed again from the start after repair and legalization.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 0.05
 set_placement_padding -global -left 0 -right 0
 detailed_placement -max_displacement {1000 200}
 
-# Legalization can carry a hold buffer or a gate far from its net, which left a nor2_1 driving 0.27 pF at a
-# 3.5 ns slew. Electrical and setup repair run once more on placement parasitics before the design is routed.
+# Legalization can carry a hold buffer or a gate away from its net. Electrical and setup repair run once more on
+# placement parasitics before the design is routed.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.2 -sequence "unbuffer,sizeup,swap,buffer"
 detailed_placement -max_displacement {1000 200}
 global_route -congestion_iterations 100 -congestion_report_file $build/5_1_congestion_repair.rpt -verbose
@@ -56,10 +52,6 @@ report_clock_latency
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-foreach corner $corners {
-    puts "Corner $corner"
-    report_checks -path_delay min_max -scenes $corner -format end
-}
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -fields {slew cap fanout} -digits 3

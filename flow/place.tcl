@@ -48,25 +48,71 @@ proc pad_register_target {pad} {
     }
     return [list $x $y]
 }
+
+# An input pad's register takes the pad's signal at its D pin, and an output pad's register drives the pad, in
+# both cases perhaps through buffers that timing-driven placement added. Other flip-flops on those nets, such as
+# the next scan input of a chain or a statistics register, stay where the placer put them.
+proc is_buffer {inst} {
+    return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+proc input_register {net} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "D"} { return $inst }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![is_buffer $inst]} continue
+        set register [input_register [[$inst findITerm X] getNet]]
+        if {$register ne ""} { return $register }
+    }
+    return ""
+}
+proc output_register {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential]} { return $inst }
+    if {[is_buffer $inst]} { return [output_register [[$inst findITerm A] getNet]] }
+    return ""
+}
+
 set moved 0
 foreach pad [$block getInsts] {
     if {![regexp {^u_pad_(fr_data_\d+|fr_valid|fr_ready|res_valid|res_data_\d+)$} [$pad getName]]} continue
-    set registers {}
-    foreach iterm [$pad getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] ni {p2c c2p}} continue
-        foreach other [$net getITerms] {
-            set inst [$other getInst]
-            if {$inst ne $pad && [[$inst getMaster] isSequential]} { lappend registers $inst }
-        }
+    set register ""
+    set pin [$pad findITerm p2c]
+    if {$pin ne "NULL" && [$pin getNet] ne "NULL"} { set register [input_register [$pin getNet]] }
+    set pin [$pad findITerm c2p]
+    if {$pin ne "NULL" && [$pin getNet] ne "NULL"} { set register [output_register [$pin getNet]] }
+    if {$register eq ""} {
+        puts "Pad register: none behind [$pad getName]"
+        continue
     }
-    foreach register $registers {
-        lassign [pad_register_target $pad] x y
-        $register setLocation $x $y
-        incr moved
-    }
+    lassign [pad_register_target $pad] x y
+    $register setLocation $x $y
+    incr moved
 }
 puts "Pad registers: $moved moved to the core edge beside their pads"
+
+# INPUT BUFFERS
+# Hold repair puts its delay cells beside the driver of a net. Behind an input pad that driver is the pad itself,
+# outside the rows, and legalization carried such cells up to 870 um away, past the table bank in front of the
+# pad, or failed on them. A buffer at the core edge beside each synchronous input pad gives these nets a driver
+# inside the core, and the short net from the pad to it is kept from repair.
+set buffered 0
+foreach pad [$block getInsts] {
+    if {![regexp {^u_pad_(fr_data_\d+|fr_valid|spi_mosi|spi_cs_n|scan_in_\d)$} [$pad getName]]} continue
+    set net [[$pad findITerm p2c] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] < 2} continue
+    lassign [pad_register_target $pad] x y
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_full_name [get_nets -of_objects [get_pins [$pad getName]/p2c]]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name [$pad getName]_input -net_name [$pad getName]_net
+    [[$pad findITerm p2c] getNet] setDoNotTouch 1
+    incr buffered
+}
+puts "Input buffers: $buffered beside their pads"
 
 # ELECTRICAL REPAIR
 # The scan enable pad reaches every scan flip-flop and clock gate. It gets one strong buffer at the pad, and
@@ -77,6 +123,14 @@ set root_x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2.0 / $dbu}]
 set root_y [expr {[$core yMin] / double($dbu) + 5.0}]
 insert_buffer -buffer_cell sg13g2_buf_16 -net [get_full_name [get_nets -of_objects [get_pins u_pad_scan_en/p2c]]] \
     -location [list $root_x $root_y] -buffer_name scan_enable_root -net_name scan_enable_tree
+
+# test_mode is held constant in every mode, so repair_design leaves its net alone, and its pad drove 1,300 um of
+# wire to the clock multiplexers and the scan output selects at a 2 ns edge. One buffer at the pad drives it.
+set test_mode_pad [$block findInst u_pad_test_mode]
+set pad_box [$test_mode_pad getBBox]
+set root_x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2.0 / $dbu}]
+insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects [get_pins u_pad_test_mode/p2c]]] \
+    -location [list $root_x $root_y] -buffer_name test_mode_root -net_name test_mode_trunk
 estimate_parasitics -placement
 repair_design
 

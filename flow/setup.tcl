@@ -13,13 +13,28 @@ array set corner_views {
     slow {stdcell_slow_1p08V_125C io_slow_1p08V_3p0V_125C slow_1p08V_125C}
     fast {stdcell_fast_1p32V_m40C io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
 }
-if {[llength $corners] > 1} { define_corners {*}$corners }
-foreach corner $corners {
-    lassign $corner_views($corner) cells pads memories
-    set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
-    read_liberty {*}$corner_option $platform/lib/sg13g2_$cells.lib
-    read_liberty {*}$corner_option $platform/lib/sg13g2_$pads.lib
-    foreach macro $macros { read_liberty {*}$corner_option $sram/lib/${macro}_$memories.lib }
+# A stage that names modes times every mode at every corner, one scene for each pair, so that hold in shift and
+# capture is repaired with the functional paths. The other stages load corners alone and the functional SDC.
+if {[info exists modes]} {
+    foreach corner $corners {
+        set libraries($corner) {}
+        lassign $corner_views($corner) cells pads memories
+        set files [list $platform/lib/sg13g2_$cells.lib $platform/lib/sg13g2_$pads.lib]
+        foreach macro $macros { lappend files $sram/lib/${macro}_$memories.lib }
+        foreach file $files {
+            read_liberty $file
+            lappend libraries($corner) [file rootname [file tail $file]]
+        }
+    }
+} else {
+    if {[llength $corners] > 1} { define_corners {*}$corners }
+    foreach corner $corners {
+        lassign $corner_views($corner) cells pads memories
+        set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        read_liberty {*}$corner_option $platform/lib/sg13g2_$cells.lib
+        read_liberty {*}$corner_option $platform/lib/sg13g2_$pads.lib
+        foreach macro $macros { read_liberty {*}$corner_option $sram/lib/${macro}_$memories.lib }
+    }
 }
 
 if {[info exists input_db]} {
@@ -34,5 +49,28 @@ if {[info exists input_db]} {
     link_design $::env(DESIGN_TOP)
 }
 
-# The platform's per-layer resistance and capacitance fitted to extraction.
+# Each mode's SDC as sign-off reads it, with the flow's own additions. SDC commands given after the scenes are
+# defined do not reach them, so the additions are read as SDC files of their modes first.
+if {[info exists modes]} {
+    set ::clock_tree_built 1
+    foreach mode $modes {
+        read_sdc -mode $mode constraints/$mode.sdc
+        read_sdc -mode $mode $::env(FLOW_DIR)/forwarded_outputs.sdc
+    }
+    read_sdc -mode func $::env(FLOW_DIR)/repair_constraints.tcl
+    # Extracted parasitics, where a stage gives them, are read once for each corner and named after it.
+    if {[info exists corner_spef]} {
+        foreach corner $corners {
+            read_spef -name $corner $corner_spef($corner)
+        }
+    }
+    foreach mode $modes {
+        foreach corner $corners {
+            set spef_option [expr {[info exists corner_spef] ? [list -spef $corner] : {}}]
+            define_scene ${mode}_$corner -mode $mode -liberty $libraries($corner) {*}$spef_option
+        }
+    }
+}
+
+# The platform's per-layer resistance and capacitance fitted to extraction. With scenes, this must follow them.
 source $platform/setRC.tcl

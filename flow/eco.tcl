@@ -1,0 +1,81 @@
+set corners {slow fast}
+set modes {func shift capture bist}
+set input_db $::env(BUILD)/5_2_route.odb
+array set corner_spef [list slow [file normalize $::env(BUILD)/5_3_extract_slow.spef] \
+    fast [file normalize $::env(BUILD)/5_3_extract_fast.spef]]
+source $::env(FLOW_DIR)/setup.tcl
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll* sg13g2_dfrbp_2}
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set block [ord::get_db_block]
+
+# TIMING ON THE ROUTED WIRES
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
+
+# CELLS BEFORE REPAIR
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc unchanged {inst} {
+    set name [$inst getName]
+    return [expr {[dict exists $::before $name] &&
+                  [dict get $::before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]}]
+}
+
+# REPAIR
+# New nets are estimated from their placement, the others keep their extracted parasitics. The unchanged cells
+# are locked while the new and resized ones are legalized, so that only those move.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap,buffer"
+repair_timing -hold -hold_margin 0.03
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $inst]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement -max_displacement {200 40}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# CHANGED NETS
+# Every net on a pin of a new, resized or moved cell loses its wires, so that the router connects it again.
+set changed {}
+foreach inst [$block getInsts] {
+    if {![unchanged $inst]} { lappend changed $inst }
+}
+set nets [dict create]
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set nets [$net getName] $net }
+    }
+}
+dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "ECO: [llength $changed] cells added, resized or moved, [dict size $nets] nets routed again"
+global_route -end_incremental -congestion_report_file $::env(BUILD)/5_3_congestion.rpt
+
+# DETAILED ROUTE AND ANTENNAS
+detailed_route -output_drc $::env(BUILD)/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+for {set round 0} {$round < 2} {incr round} {
+    if {![check_antennas -report_file $::env(BUILD)/5_3_antennas_$round.rpt]} break
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    detailed_route -output_drc $::env(BUILD)/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+check_antennas -report_file $::env(BUILD)/5_3_antennas.rpt
+
+global_connect
+write_db $::env(BUILD)/5_3_eco.odb
