@@ -43,7 +43,7 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-detailed_placement -max_displacement {200 40}
+detailed_placement -max_displacement {1000 200}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
@@ -70,9 +70,15 @@ global_route -end_incremental -congestion_report_file $::env(BUILD)/5_3_congesti
 
 # DETAILED ROUTE AND ANTENNAS
 detailed_route -output_drc $::env(BUILD)/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+set held {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} { lappend held $net }
+}
 for {set round 0} {$round < 2} {incr round} {
     if {![check_antennas -report_file $::env(BUILD)/5_3_antennas_$round.rpt]} break
+    foreach net $held { $net setDoNotTouch 0 }
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    foreach net $held { $net setDoNotTouch 1 }
     detailed_route -output_drc $::env(BUILD)/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
 check_antennas -report_file $::env(BUILD)/5_3_antennas.rpt

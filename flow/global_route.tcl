@@ -40,9 +40,17 @@ global_route -congestion_iterations 100 -congestion_report_file $build/5_1_conge
 # ANTENNAS
 # Diodes go in before detailed routing, where the global routes show the long gate nets. Repair routes
 # incrementally, which can stop with GRT-0228 as above; the repair after detailed routing then takes over.
+# The input pads' short nets are kept from timing repair, but they take diodes like any other net.
+set block [ord::get_db_block]
+set held {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} { lappend held $net }
+}
+foreach net $held { $net setDoNotTouch 0 }
 if {[catch {repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20} message]} {
     puts "Antenna repair at global route stopped: $message"
 }
+foreach net $held { $net setDoNotTouch 1 }
 check_placement -verbose
 
 # REPORTS

@@ -118,3 +118,13 @@ um2. Utilization is cells and macros over the core.
      - 0 router
      - 852,470
      - 51.8%
+   * - rebuild, full sign-off (:doc:`04_rebuild_signoff`)
+     - flow of 81e04fa
+     - GDS and full sign-off
+     - -1.89 func, -4.81 shift (sign-off)
+     - -175.1 func (sign-off)
+     - -0.58 func slow, -7.10 capture slow (sign-off)
+     - 0
+     - 0 router; 8 density rules in sign-off DRC
+     - 852,470
+     - 51.8%
