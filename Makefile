@@ -114,10 +114,11 @@ KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 finish: $(BUILD)/6_final.gds
 
 $(BUILD)/6_final.inputs: $(BUILD)/5_3_eco.odb FORCE
-	$(STAMP) $@ $< flow/setup.tcl flow/finish.tcl
+	$(STAMP) $@ $< flow/setup.tcl flow/finish.tcl flow/extract.tcl
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.inputs
 	$(OPENROAD) flow/finish.tcl > $(BUILD)/6_final.log
+	EXTRACT_DB=$@ EXTRACT_SPEF=$(BUILD)/6_final.spef $(OPENROAD) flow/extract.tcl > $(BUILD)/6_extract.log
 
 $(BUILD)/6_gds.inputs: $(BUILD)/6_final.odb FORCE
 	$(STAMP) $@ $< flow/stream.py

@@ -740,14 +740,16 @@ wp_analysis ports
 Floorplan and clocking
 ----------------------
 
-The die is about 2.9 mm square with the core about 2.15 mm square. The table banks sit at the four corners
+The die is 2,976 um square with the core 2,236 um square (the section Area derives both). The table banks sit at the four corners
 of the core (bank 0 north-west, 1 north-east, 2 south-west, 3 south-east), north-row macros unrotated with
 pins facing south and south-row macros mirrored with pins facing north. The four counter macros form a
 cluster in the east half of the central band with their pins facing a channel that holds the counter-update
 unit, and the list macros sit at the cluster's east end beside the allocator and the result pads. Ingress
 sits in the north-west near the fail-record pads, the update stage at the centre of the four banks, a
-recount slice at each bank's pins, and SPI, BIST control and clock control in the south. The clock root is
-near the centre. Halos are at least 40 um.
+recount slice at each bank's pins, and SPI and BIST control in the south. The clock multiplexers of the five
+roots and the two scan clock inverters sit at the centre of the core, so that every group tree and the SPI tree
+start there and take the scan clocks with the same delay in test modes. The scan clocks reach them from the south
+pads through a buffer every 300 um. Halos are at least 40 um.
 
 .. list-table:: Pads
    :header-rows: 1
@@ -784,6 +786,11 @@ The macros take 1.735 mm2. The standard cells take about 0.66 mm2: some 5,700 sc
 70, bond pad 70, pad cell 180, supply ring 50) the die is about 2.89 mm, and an edge fits 28 pads against the
 23 of the busiest edge.
 
+Scan, the clock tree and repair made the cells larger than planned. The first routed pass had 0.860 mm2 of
+standard cells in a 2,150 um core, 53.6% utilization. The floorplan now sizes the core from the synthesized
+cells with that growth, and gives a core of 2,236 um and a die of 2,976 um. The routed rebuild in that outline
+had 0.852 mm2 of cells, (1.735 + 0.852) / 2.236^2 = 51.8%.
+
 Timing
 ~~~~~~
 
@@ -813,3 +820,12 @@ The first synthesis of the whole chip gave 50,615 cells at 32, so the width is 1
 hold multiplexers brought the chip to 32,655 cells (the trial synthesis record in runs/ has the counts). A
 narrower window holds fewer of the listed lines, so refill steps come sooner on long lists; the bound keeps every
 pick exact at any width.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 3ef116b. The routed runs traced their setup misses to placement and clock
+distribution (pad registers moved beside the wrong pads, unbuffered scan clock and ``test_mode`` nets), not to
+logic depth, so none of them called for an RTL change. Coverage is held at 90% of lines and branches in CI from
+the freeze on. A later RTL change needs a reason from a report, a design review finding or a failing test, and
+its commit names that reason. Design review finding S2 is open and is such a reason.

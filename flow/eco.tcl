@@ -26,15 +26,18 @@ proc unchanged {inst} {
 }
 
 # REPAIR
-# New nets are estimated from their placement, the others keep their extracted parasitics. The unchanged cells
-# are locked while the new and resized ones are legalized, so that only those move.
+# New and changed nets are estimated from their placement, and the others keep their extracted parasitics. Without
+# the placement source, repair gave new nets wire-load models, and 15 pins still broke the slew limit at sign-off.
+# The setup margin covers the 0.3 ns by which sign-off's slow corner read worse than these copies on run 05. The
+# unchanged cells are locked while the new and resized ones are legalized, so that only those move.
+est::set_parasitics_src placement
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap,buffer"
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.35 -sequence "sizeup,swap,buffer"
 repair_timing -hold -hold_margin 0.03
 set locked {}
 foreach inst [$block getInsts] {
