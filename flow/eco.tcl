@@ -37,7 +37,9 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.35 -sequence "sizeup,swap,buffer"
+# Buffering is left out: with it, an undo inside setup repair stopped the run (ODB-0445 on a non-default rule),
+# and sizing alone had closed setup on the earlier ECO.
+repair_timing -setup -setup_margin 0.35 -sequence "sizeup,swap"
 repair_timing -hold -hold_margin 0.03
 set locked {}
 foreach inst [$block getInsts] {
