@@ -41,7 +41,15 @@ Test modes
 Scan uses four chains whose clocks are staggered by a quarter of the 40 ns shift period, so that a quarter of
 the flip-flops switch at each edge. Both scan clocks must rest low while ``scan_en`` changes, and ``rst_n`` must
 stay high in shift and capture. The scan pins share ``spi_mosi``, ``spi_cs_n`` and ``spi_miso``, so the SPI
-master must leave those pins to the tester while ``test_mode`` is high.
+master must leave those pins to the tester while ``test_mode`` is high. In shift and capture ``fr_rclk`` carries
+group 0's clock (``scan_clk_a``) and ``res_clk`` group 1's (``scan_clk_b`` in shift, ``scan_clk_a`` in
+capture), and the tester must not sample them as data.
+
+Outputs
+-------
+
+Every output is a 30 mA pad, timed into 5 pF. Its edge at the slow corner is about 1.9 ns, which the
+constraints allow up to 2.0 ns.
 
 Hand-off views
 --------------

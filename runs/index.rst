@@ -128,3 +128,33 @@ um2. Utilization is cells and macros over the core.
      - 0 router; 8 density rules in sign-off DRC
      - 852,470
      - 51.8%
+   * - trial with repair in every mode, build/flow_f (:doc:`05_flow_repairs`)
+     - 6b718da without its last two fixes
+     - global route, stopped (DPL-0036)
+     - +0.03 after the tree
+     - not recorded
+     - -1.63 after the tree
+     - not reached
+     - not run
+     - not recorded
+     - 52%
+   * - input buffers at the pads, build/flow_g (:doc:`05_flow_repairs`)
+     - 6b718da without the held pad nets
+     - global route, stopped by hand
+     - -1.01 after the tree
+     - -2.43 after the tree
+     - 0.00 after the tree
+     - not reached
+     - not run
+     - not recorded
+     - 52%
+   * - held pad nets, ECO, build/flow_h (:doc:`06_final_signoff`)
+     - e877686
+     - GDS and full sign-off
+     - -0.72 func, -0.54 shift (sign-off)
+     - -5.86 func (sign-off)
+     - -0.005 fast (sign-off)
+     - 0
+     - 0 router; sign-off DRC in run 06
+     - 854,613
+     - 51.85%
