@@ -14,33 +14,33 @@ stands in signoff/pending with its figure.
 
 ## Targets and results
 
-Figures name the run or record that made them; runs/index.rst has the run table. Bench, coverage and mutant
-figures come from commit cd7c462, the layout and sign-off figures from the first routed pass (the flow of commit
-2bb3fb7, in runs/02_first_route.rst), and the netlist checks from the placed netlist of commit a42fe96. "Placed"
-figures use ideal clocks and estimated wires.
+Figures name the run or record that made them; runs/index.rst has the run table. The layout and sign-off
+figures come from the final routed design, build/flow_h, made by the flow of commit e877686 on the RTL frozen at
+commit 3ef116b, and from `signoff run -D flow=build/flow_h --record` on it (runs/06_final_signoff.rst). The
+project's own checks ran on the same database (runs/ir_and_hold.txt and runs/06_final_signoff.rst).
 
 | target (slow corner 1.08 V, 125 C, 5% OCV) | limit | measured | source |
 |---|---|---|---|
-| core clock `core_clk` on `fr_clk` | 10 ns, setup slack >= 0 | placed: -0.26 ns inside the core (ranking tree), -1.26 ns at `fr_ready` against `fr_rclk`; after the clock tree and global route: -3.07 ns | runs/01_clock_tree.rst, runs/02_first_route.rst |
-| hold, slow and fast corners | >= 0 | after the clock tree, fast corner: -0.05 ns in `func` and `bist`, -2.55 ns in `shift` and `capture` at the chain heads from `scan_in` | hold reports of scripts/ir_hold.tcl on the clock-tree database |
-| fail-record throughput | <= 2.0 cycles per record | 2.000 | bench `+test=workload`, commit cd7c462 |
-| allocation step, not contended | <= 1,100 cycles | 1,045 in the workload; 1,313 for the refill step of case `late_window_drop` (miss) | bench, commit cd7c462 |
-| ingress latency, pad register to table write | <= 6 cycles | 6 | table unit smoke test; not yet a bench assertion |
-| cells | about 31,000 (locked limit 62,000, synthesis at most 1.5 times) | 32,080 after synthesis: 30,160 logic cells (7,171 flip-flops), 761 buffers, 1,159 ties | make synth, commit 57b9e5c |
-| utilization, routed | 52% within one point | 53.6% (miss); the core is resized to 2,236 um for the next run | scripts/check_utilization.py on the first routed design, runs/02_first_route.rst |
-| clock insertion delay | < 3.5 ns | 1.49 to 2.06 ns at the slow corner | scripts/check_insertion_delay.py on the first routed design |
-| hold buffers | < 8% of cell area | 3.3% | scripts/check_hold_buffers.py on the first routed design |
-| static IR drop per rail at 1.25 times the workload | < 2% | placed estimate: recount sweep 1.26% VDD, 0.33% VSS; shift 1.11% VDD, 0.34% VSS; VDD does not reach the VDD pads, so the check fails | scripts/ir_drop.py on the placed database |
-| scan flush through four chains, shift-capture-shift | passes | passes: chains of 1,723, 1,743, 1,831 and 1,874 flip-flops | scripts/scan_flush.py on the placed netlist |
-| BIST on the netlist, clean and with an injected fault | passes, and the faulty macro alone fails | passes | scripts/bist_netlist.py on the placed netlist |
-| no unknown control output after reset (Icarus, four states) | none | none | scripts/xcheck.py on the placed netlist |
-| coverage of the RTL | 90% of lines and of branches | 99.69% of lines, 99.41% of branches | `signoff --only coverage`, commit cd7c462 |
-| mutants | 26 of 30, and 14 of 20 in control logic | 25 of 30 (miss), 15 of 20 | `signoff --only mutants`, commit cd7c462 |
-| gate simulation | every run on the synthesized and final netlists | synthesized netlist passes from three random starts and all ones | `signoff --only gatesim`, commit cd7c462 |
-| skew at port registers | within 2% of the period of the mean arrival | within 0.11 ns | scripts/check_port_skew.py on the first routed design |
-| full sign-off, first routed pass | SIGNOFF PASS | not signed off. Passed: lock, design, size, structure, equiv, bench, coverage, placement, antenna, grid, parasitics, macros, LVS (27 of 27), power, IR (0.35% on VDD), corners, constrained, exceptions, sdc; crossings 11 of 11 on a rerun with the crossings listed. Failed: slack, electrical, clock slew and test-mode port skew, routing top layer (a tool item). DRC with density, gate simulation of the final netlist, mutants, rtl, goals and record had not finished when these figures were taken | `signoff run -D flow=build/flow_r` on the first routed pass, runs/02_first_route.rst |
-| setup slack after routing, sign-off extraction | >= 0 | -2.49 ns `func` slow; -5.6 ns in `shift` | same run |
-| hold slack after routing | >= 0 | -0.13 ns `func` fast; -6.7 ns in `shift` from `scan_in[1]` | same run |
+| core clock `core_clk` on `fr_clk`, setup | 10 ns, slack >= 0 | -0.72 ns `func` and `bist` (18 endpoints, from the list stream's queue to the counter macros' enables), -0.54 ns `shift` (6 endpoints) | sign-off, runs/06_final_signoff.rst |
+| hold, slow and fast corners, every mode | >= 0 | -0.005 ns at one endpoint at the fast corner in every mode; met at the slow corner | same run |
+| fail-record port, 6.5 ns outside | slack >= 0 | input setup and hold met; `fr_ready` output -0.14 ns at the slow corner | same run |
+| result port, 4.5 ns outside | slack >= 0 | setup met; hold -0.024 ns at `res_valid`, fast corner | same run |
+| forwarded clocks in test modes | slack >= 0 | `res_clk` and `fr_rclk` -3.6 to -3.9 ns as data outputs (a constraint fault of test.sdc, below) | same run |
+| fail-record throughput | <= 2.0 cycles per record | 2.000 | bench `+test=workload` in the same run |
+| allocation step, not contended | <= 1,100 cycles | 1,045 in the workload; 1,313 for the refill step of case `late_window_drop` (miss) | bench in the same run |
+| ingress latency, pad register to table write | <= 6 cycles | 6 | table unit smoke test; not a bench assertion |
+| cells | about 31,000 (locked limit 62,000, synthesis at most 1.5 times) | 32,148 after synthesis: 30,160 logic cells (7,171 flip-flops) | sign-off size check, same run |
+| utilization, routed | 52% within one point | 51.85% (854,613 um2 of cells, 1,735,332 um2 of macros, core 2,236 um) | scripts/check_utilization.py |
+| clock insertion delay | < 3.5 ns | 2.25 to 3.39 ns slow, 0.97 to 1.56 ns fast (`core_clk`) | scripts/check_insertion_delay.py |
+| hold buffers | < 8% of cell area | 3.10% (1,630 cells) | scripts/check_hold_buffers.py |
+| skew at port registers | 2% of the period (macros 3%, or 300 ps / 500 ps) of the mean | `func`: within 0.16 ns (46 registers); test modes: the SPI registers 1.5 ns from the mean against 1.2 ns (miss) | scripts/check_port_skew.py; sign-off clocks check |
+| static IR drop per rail at 1.25 times the workload | < 2% | recount sweep 1.24% VDD, 0.60% VSS; scan shift 0.44% VDD, 0.31% VSS, fed from the six VDD and six VSS pads | scripts/ir_drop.py, runs/ir_and_hold.txt |
+| scan flush through four chains, shift-capture-shift | passes | passes: chains of 1,723, 1,743, 1,831 and 1,874 flip-flops | scripts/scan_flush.py on the final netlist |
+| BIST on the netlist, clean and with an injected fault | passes, and the faulty macro alone fails | passes | scripts/bist_netlist.py on the final netlist |
+| no unknown control output after reset (Icarus, four states) | none | none in 3,261 checks | scripts/xcheck.py on the final netlist |
+| coverage of the RTL | 90% of lines and of branches | 99.69% of lines, 99.41% of branches | sign-off coverage, same run |
+| mutants | 26 of 30, and 14 of 20 in control logic | 25 of 30 (miss), 16 of 20 | sign-off mutants, same run |
+| full sign-off | SIGNOFF PASS | not signed off: see runs/06_final_signoff.rst | same run |
 
 ## Tools
 
@@ -54,7 +54,7 @@ with the OpenROAD flow platform files at `$FLOW_HOME/platforms/ihp-sg13g2` (read
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan check and `signoff run --early`, and the floorplan check's bad case; ends with one line `ci: N passed, N failed` |
-| `make finish` | synthesis, floorplan, power grid, placement, clock tree, routing, fill and GDS, in build/flow |
+| `make finish` | synthesis, floorplan, power grid, placement, clock tree, routing, the post-route ECO, fill, extraction and GDS, in build/flow (`BUILD=` another folder, `THREADS=` the thread count; the final design was built with `THREADS=6`) |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run signoff/windowpane_ra.toml` and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC from the routed database, in build/handoff |
 | `python3 model/make_vectors.py` | regenerates the bench vectors in tb/vectors from tests/cases |
@@ -83,34 +83,46 @@ reference model's vectors and check the port rules as assertions. The bench togg
 only, so design.json gives the scan clocks no period: scan shift and capture are simulated on the netlist by
 scripts/scan_flush.py, which signoff does not do.
 
-What was run, and where the figures come from:
+The RTL is frozen at commit 3ef116b (the specification, section RTL freeze). From then on an RTL change needs a
+reason from a report, a review finding or a failing test.
 
-- Bench, coverage and mutants: `signoff run --only lock,design,bench,coverage,mutants` in a clean clone of
-  commit cd7c462 (10 minutes on four threads). The bench passes all twelve runs. Mutants catch 25 of 30, one
-  short of the bar; the survivors and why no test reaches them stand in signoff/pending.
-- Gate simulation passes on the synthesized netlist. It has not run on a routed netlist in a completed
-  sign-off run yet.
-- The scan flush, the netlist BIST runs and the four-state run used the placed netlist. Each of these scripts
-  has a bad case under tests/cases that it fails (`make scan-flush-bad`, `make bist-netlist-bad`,
-  `make xcheck-bad`), and so do the layout checks (`make layout-checks-bad`) and the floorplan check
-  (`make check-floorplan-bad`).
-- The IR-drop figures come from the placed database with estimated parasitics. The shift workload draws about
-  three times the power of the recount sweep, so it is the larger IR workload, not the recount sweep that the
-  plan expected.
-- RTL freeze has not been declared: the first routed runs call for RTL changes on the worst setup paths.
+What was run on the final design:
+
+- `signoff run signoff/windowpane_ra.toml -D flow=build/flow_h -j 8 --record` (runs/06_final_signoff.rst). The
+  bench passes on the RTL and, in gate simulation, on the synthesized and the final netlist.
+- `make layout-checks`, `make scan-flush`, `make bist-netlist`, `make xcheck` and `make ir-drop` with
+  `NETLIST_DB=build/flow_h/6_final.odb`. Each of these scripts has a bad case under tests/cases that it fails
+  (`make scan-flush-bad`, `make bist-netlist-bad`, `make xcheck-bad`, `make ir-drop-bad`,
+  `make layout-checks-bad`), as has the floorplan check (`make check-floorplan-bad`). The bad cases were run on
+  the routed rebuild of run 04, not again on the final database.
+- The IR script feeds each rail at its six core supply pads. No VDD wire of the core ring enters a VDD pad,
+  because the pad's TopMetal2 obstruction covers its pin, so a VDD pad is fed at its own pin and its current
+  reaches the ring through the pad ring's rail. signoff's own IR check feeds the grid differently and reads
+  lower drops (0.41% VDD on run 04 against 1.04% from the script); the two are not reconciled.
+- IR was run for the recount sweep and for scan shift, the two workloads of the statement of work. BIST, which
+  runs all ten macros at once, has no IR figure.
+- The hand-off views (`make handoff`) were built on the first routed pass and not again on the final database.
 
 ## Open items
 
-The design is not signed off. These items are open, each with its figure in signoff/pending:
+The design is not signed off. Every item below stands in signoff/pending with its figure.
 
-- Setup and hold slack in all four modes. The flow repairs hold in the functional mode only, so test-mode
-  inputs and paths between scan groups are not repaired yet.
+- Setup slack: -0.72 ns at the counter macros' enables from the list stream's queue (a long net from a
+  `nand2_2` that the ECO could only resize, since buffering in its setup repair stopped with ODB-0445), and
+  -0.54 ns on the same paths in shift. The flow's corner copies of its own extraction read about 0.3 ns better
+  than sign-off's slow corner.
+- Hold: 5 ps at one counter-update register at the fast corner; `res_valid` 24 ps at the fast corner.
+- `fr_ready` setup by 0.14 ns: the delay cells that its fast-corner hold needs cost it at the slow corner.
+- In shift and capture, test.sdc times `res_clk` and `fr_rclk`, which carry their groups' scan clocks, as data
+  outputs with 16 ns of output delay, so a falling edge launches against the next rising edge. Generated clocks
+  on both ports are the fix, and they need a run from the clock tree on.
+- Electrical: 13 pins over the slew limit and 2 over capacitance at the slow corner, and one clock-tree buffer
+  (`clkbuf_0` of `u_rank.done_clk`) with 16 sinks against the kit's fanout of 8.
+- Clock slew over 150 ps at 4 of 7,171 clock pins, and test-mode skew at the SPI registers (1.5 ns against 1.2).
 - The allocation-step limit: a refill step after late count changes on a long list takes 1,313 cycles against
   1,100 (design review S2). The refill pass costs one cycle per list entry, and no change has removed it yet.
-- Mutants: 25 of 30 against 26.
-- Electrical limits and clock slew on nets that legalization stretched, and test-mode skew at the SPI registers.
-- The project's IR script found no VDD wire entering a VDD pad on the placed database and fed VDD at the
-  nearest strap instead, so its VDD figure is an estimate and the script fails. signoff's own check feeds each
-  net at its pads and read 0.35% on VDD on the first routed design. The two have not been reconciled.
+- Mutants: 25 of 30 against 26; no survivor changes a pin in a way that the specification fixes.
+- DRC: see runs/06_final_signoff.rst for the density result of the final GDS.
 - `routing:top_layer` is listed as a tool item: the 68 signal ports are the bond pads' TopMetal2 pins, which the
   check counts as signal wires above Metal5, while every signal net inside the pad ring stays on Metal1 to Metal5.
+  It was tried again with signoff 1.6d on the final design, with the same result.
