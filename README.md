@@ -93,8 +93,8 @@ What was run on the final design:
 - `make layout-checks`, `make scan-flush`, `make bist-netlist`, `make xcheck` and `make ir-drop` with
   `NETLIST_DB=build/flow_h/6_final.odb`. Each of these scripts has a bad case under tests/cases that it fails
   (`make scan-flush-bad`, `make bist-netlist-bad`, `make xcheck-bad`, `make ir-drop-bad`,
-  `make layout-checks-bad`), as has the floorplan check (`make check-floorplan-bad`). The bad cases were run on
-  the routed rebuild of run 04, not again on the final database.
+  `make layout-checks-bad`), as has the floorplan check (`make check-floorplan-bad`). The bad cases of the
+  netlist, layout and IR checks were run on the final database too, and each failed as it must.
 - The IR script feeds each rail at its six core supply pads. No VDD wire of the core ring enters a VDD pad,
   because the pad's TopMetal2 obstruction covers its pin, so a VDD pad is fed at its own pin and its current
   reaches the ring through the pad ring's rail. signoff's own IR check feeds the grid differently and reads
