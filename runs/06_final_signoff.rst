@@ -98,3 +98,9 @@ stood for the committed flow in any case. Two runs on the same database replace 
   again from build/flow_h's DEF by the committed stream.py (build/flow_final links the rest of build/flow_h);
 - ``signoff run ... -D flow=build/flow_h --only bench,size,placement,power,slack,goals --record
   --out build/signoff/final_record``, which also writes the first rows of runs/signoff.csv.
+
+DRC of the final GDS
+--------------------
+
+The committed fill is the one that failed only the density rules on run 04, so the same result is expected
+here. See the last section for what the run gave.
