@@ -102,5 +102,14 @@ stood for the committed flow in any case. Two runs on the same database replace 
 DRC of the final GDS
 --------------------
 
-The committed fill is the one that failed only the density rules on run 04, so the same result is expected
-here. See the last section for what the run gave.
+On the GDS from the committed stream.py (build/signoff/final_gds), LVS passed 27 of 27, and the kit's density
+deck gave what run 04 gave::
+
+    Activ      Density % = 32.73%  [Min = 35.00%,  Max = 55.00%]
+    Metal1     Density % = 32.67%  [Min = 35.00%,  Max = 60.00%]
+    Metal2     Density % = 24.26%  [Min = 35.00%,  Max = 60.00%]
+
+with 54 windows of 800 um under 25% (M2Fil.h 34, M5Fil.h 10, M3Fil.h 5, M1Fil.h 3, M4Fil.h 2). Of the other
+decks, the well deck and four of the six extra-rule decks had reported no marker when these figures were taken;
+the main deck and two extra-rule decks were still running, so their result on the final GDS is not recorded
+here. On run 04 they counted nothing but density.

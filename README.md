@@ -40,6 +40,7 @@ project's own checks ran on the same database (runs/ir_and_hold.txt and runs/06_
 | no unknown control output after reset (Icarus, four states) | none | none in 3,261 checks | scripts/xcheck.py on the final netlist |
 | coverage of the RTL | 90% of lines and of branches | 99.69% of lines, 99.41% of branches | sign-off coverage, same run |
 | mutants | 26 of 30, and 14 of 20 in control logic | 25 of 30 (miss), 16 of 20 | sign-off mutants, same run |
+| DRC and LVS of the final GDS | no marker; every pin on its net | LVS 27 of 27; DRC density misses (Activ 32.7%, Metal1 32.7%, Metal2 24.3% against 35%; 54 windows under 25%); main deck not finished at the time of this record | `signoff --only drc,lvs`, runs/06_final_signoff.rst |
 | full sign-off | SIGNOFF PASS | not signed off: see runs/06_final_signoff.rst | same run |
 
 ## Tools
@@ -123,8 +124,8 @@ The design is not signed off. Every item below stands in signoff/pending with it
   1,100 (design review S2). The refill pass costs one cycle per list entry, and no change has removed it yet.
 - Mutants: 25 of 30 against 26; no survivor changes a pin in a way that the specification fixes.
 - DRC: the committed fill of stream.py misses the kit's density minimums (run 04: Activ 32.7%, Metal1 32.7%,
-  Metal2 24.1% against 35%, and 56 windows under 25%); nothing else was counted. The DRC run on the final GDS is
-  in runs/06_final_signoff.rst.
+  Metal2 24.1% against 35%, and 56 windows under 25%), and the final GDS gives the same (54 windows); nothing
+  else was counted on run 04.
 - `routing:top_layer` is listed as a tool item: the 68 signal ports are the bond pads' TopMetal2 pins, which the
   check counts as signal wires above Metal5, while every signal net inside the pad ring stays on Metal1 to Metal5.
   It was tried again with signoff 1.6d on the final design, with the same result.
