@@ -110,6 +110,6 @@ deck gave what run 04 gave::
     Metal2     Density % = 24.26%  [Min = 35.00%,  Max = 60.00%]
 
 with 54 windows of 800 um under 25% (M2Fil.h 34, M5Fil.h 10, M3Fil.h 5, M1Fil.h 3, M4Fil.h 2). Of the other
-decks, the well deck and four of the six extra-rule decks had reported no marker when these figures were taken;
-the main deck and two extra-rule decks were still running, so their result on the final GDS is not recorded
-here. On run 04 they counted nothing but density.
+decks, the front-end deck, the well deck and five of the six extra-rule decks had reported no marker when these
+figures were taken; the back-end deck and one extra-rule deck were still running, so their result on the final
+GDS is not recorded here. On run 04 they counted nothing but density.

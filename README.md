@@ -40,7 +40,7 @@ project's own checks ran on the same database (runs/ir_and_hold.txt and runs/06_
 | no unknown control output after reset (Icarus, four states) | none | none in 3,261 checks | scripts/xcheck.py on the final netlist |
 | coverage of the RTL | 90% of lines and of branches | 99.69% of lines, 99.41% of branches | sign-off coverage, same run |
 | mutants | 26 of 30, and 14 of 20 in control logic | 25 of 30 (miss), 16 of 20 | sign-off mutants, same run |
-| DRC and LVS of the final GDS | no marker; every pin on its net | LVS 27 of 27; DRC density misses (Activ 32.7%, Metal1 32.7%, Metal2 24.3% against 35%; 54 windows under 25%); main deck not finished at the time of this record | `signoff --only drc,lvs`, runs/06_final_signoff.rst |
+| DRC and LVS of the final GDS | no marker; every pin on its net | LVS 27 of 27; DRC density misses (Activ 32.7%, Metal1 32.7%, Metal2 24.3% against 35%; 54 windows under 25%); front-end, well and five extra-rule decks without marker; the back-end deck and one extra-rule deck not finished at the time of this record | `signoff --only drc,lvs`, runs/06_final_signoff.rst |
 | full sign-off | SIGNOFF PASS | not signed off: see runs/06_final_signoff.rst | same run |
 
 ## Tools
