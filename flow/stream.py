@@ -59,10 +59,9 @@ for index in seal.layer_indexes():
         chip_top.shapes(chip.layer(seal.get_info(index))).insert(shapes)
 
 # DENSITY FILL
-# Fill shapes go into the top cell itself on each layer's filler datatype (22), on a grid of tiles. A tile is
-# kept only where it clears every drawn shape by the filler spacing rules. Activ and GatPoly fill
-# stays outside every cell outline, and metal fill stays off the macros and pads, whose own layouts set their
-# density.
+# Fill shapes go into the top cell itself on each layer's filler datatype (22). Activ and GatPoly fill stays outside
+# every cell outline. Metal fill stays off the pads and bond pads on every layer, and off the SRAMs on Metal1 to
+# Metal4, which they use themselves. Above them, Metal5 and both top metals are filled like the core.
 def layer(number, datatype=0):
     return chip.layer(number, datatype)
 
@@ -71,22 +70,26 @@ def um(value):
     return int(round(value / chip.dbu))
 
 
-die = chip_top.bbox()
-edge_seal = pya.Region(chip_top.begin_shapes_rec(layer(39, 0)))
-inside_seal = pya.Region(die).sized(-um(80))  # inner edge of the seal ring is at 36.4 um; bond pads start at 70
+seal_ring = pya.Region(chip_top.begin_shapes_rec(layer(39, 0))).merged()
+inside_seal = seal_ring.holes()
 
-cell_outlines = pya.Region()
-hard_blocks = pya.Region()
+outlines = pya.Region()
+srams = pya.Region()
+pads = pya.Region()
 for instance in chip_top.each_inst():
-    cell = instance.cell
-    if cell.name.startswith("VIA_"):
+    name = instance.cell.name
+    if name.startswith("VIA_"):
         continue
-    box = instance.bbox()
-    cell_outlines.insert(box)
-    if cell.name.startswith(("RM_IHPSG13", "sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner", "bondpad")):
-        hard_blocks.insert(box)
-cell_outlines.merge()
-hard_blocks.merge()
+    outlines.insert(instance.bbox())
+    if name.startswith("RM_IHPSG13"):
+        srams.insert(instance.bbox())
+    elif name.startswith(("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner", "bondpad")):
+        pads.insert(instance.bbox())
+outlines.merge()
+srams.merge()
+pads.merge()
+bond_pads = pya.Region([instance.bbox() for instance in chip_top.each_inst()
+                        if instance.cell.name.startswith("bondpad")])
 hard_cells = [cell.cell_index() for cell in chip.each_cell()
               if cell.name.startswith(("RM_IHPSG13", "sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner", "bondpad"))]
 
@@ -98,37 +101,74 @@ def drawn(number, datatype=0):
     return pya.Region(iterator)
 
 
-def fill(number, room, width, height, pitch_x, pitch_y, offset_x=0.0, offset_y=0.0):
-    """Boxes of one size on a grid wherever their whole pitch lies in room, flattened into the top cell."""
-    pattern = chip.create_cell(f"FILL_{number}")
-    box = pya.Box(um(offset_x), um(offset_y), um(offset_x + width), um(offset_y + height))
-    pattern.shapes(layer(number, 22)).insert(box)
-    chip_top.fill_region(room, pattern.cell_index(), pya.Box(0, 0, um(pitch_x), um(pitch_y)), pya.Point(0, 0))
-    # A region on a layout's shapes reads them lazily, so it is merged into a copy before the pattern goes.
-    shapes = pya.Region(chip_top.begin_shapes_rec(layer(number, 22))).merged()
-    chip.delete_cell(pattern.cell_index())
-    chip_top.shapes(layer(number, 22)).insert(shapes)
+def fill(room, tile, step, shapes):
+    """Repeats the tile's shapes wherever the whole tile lies in room, adds them to the top cell and returns them.
+
+    Later rounds shift the pattern into what is left. Tiles never overlap, whichever round or piece of the room placed
+    them, so the shapes keep from each other the spacing that their margins inside the tile give.
+    """
+    # Slivers narrower than the tile are cut off first, which splits the room into pieces that fill far faster.
+    # The pattern is placed in a scratch layout whose unit is the kit's 5 nm drawing grid, so that every shape
+    # lands on that grid whatever origin the fill picks. The room is shrunk by one grid step first, because
+    # rounding to the grid may move its edges by half a step.
+    half = um(min(tile) / 2) - 1
+    room = room.sized(-half).sized(half)
+    grid = pya.Layout()
+    grid.dbu = 0.005
+    grid_top = grid.create_cell("FILL")
+    pattern = grid.create_cell("TILE")
+    for number, boxes in shapes.items():
+        for box in boxes:
+            pattern.shapes(grid.layer(number, 22)).insert(pya.DBox(*box))
+    to_grid = pya.ICplxTrans(chip.dbu / grid.dbu)
+    grid_top.fill_region_multi(room.sized(-um(grid.dbu)).transformed(to_grid), pattern.cell_index(),
+                               pya.DBox(0, 0, *tile).to_itype(grid.dbu), pya.DVector(step[0], 0).to_itype(grid.dbu),
+                               pya.DVector(0, step[1]).to_itype(grid.dbu))
+    placed = {}
+    for number in shapes:
+        placed[number] = pya.Region(grid_top.begin_shapes_rec(grid.layer(number, 22))).transformed(to_grid.inverted())
+        chip_top.shapes(layer(number, 22)).insert(placed[number])
+    return placed
+
+
+def report(number):
+    shapes = pya.Region(chip_top.shapes(layer(number, 22)))
     print(f"stream: {shapes.count()} fill shapes on layer {number} ({shapes.area() * chip.dbu ** 2 / 1e6:.3f} mm2)"
           f" at {time.time() - started:.0f} s")
 
 
-# Activ and GatPoly: a 10 x 5 um tile holds an Activ square and a GatPoly square 1.2 um apart, about 23% of
-# each. The fill cells in the rows carry a third of their area in each layer already, so what this adds outside
-# the cells (macro halos, the ring inside the pads, the gaps between bond pads) makes up the rest of the global
-# minimums (35% Activ, 15% GatPoly).
-free = inside_seal - cell_outlines.sized(um(1.5)) - edge_seal.sized(um(2.0))
-fill(1, free, 3.4, 3.4, 10.0, 5.0, 0.8, 0.8)
-fill(5, free, 3.4, 3.4, 10.0, 5.0, 5.4, 0.8)
+# Activ and GatPoly: a 5.4 x 8.2 um tile holds a 4.4 um Activ square and a 4.4 x 2.2 um GatPoly bar, each 1 um from
+# the next tile's shapes (AFil.a, AFil.b, GFil.b, GFil.c). At 44% and 22% of the room outside the cells, this lifts
+# the die over 35% Activ and 15% GatPoly. The room keeps 5 um from the seal ring (Seal.b), 1.5 um from cell outlines
+# and their wells (AFil.d, AFil.i, GFil.e) and 11.2 um from bond pads (Pad.d1R).
+room = inside_seal.sized(-um(5.0)) - outlines.sized(um(1.5)) - bond_pads.sized(um(11.2))
+fill(room, (5.4, 8.2), (5.4, 8.2), {1: [(0.5, 0.5, 4.9, 4.9)], 5: [(0.5, 5.5, 4.9, 7.7)]})
+report(1)
+report(5)
 
-# Metal1 to Metal5: 3.5 um squares at 5 um pitch, 0.6 um from any drawn metal of the layer.
-metal_area = inside_seal - hard_blocks.sized(um(2.0)) - edge_seal.sized(um(2.0))
-for number in (8, 10, 30, 50, 67):
-    fill(number, metal_area - drawn(number, 0).sized(um(0.6)), 3.5, 3.5, 5.0, 5.0, 0.75, 0.75)
+# Metal1 to Metal5: squares on a 5 um pitch, then 2 um squares and 1 x 3 um bars along the routing direction in what
+# the wires leave. Shapes are 1 to 5 um wide, 0.42 um from drawn metal and 0.6 um apart, the larger of the kit's two
+# values (MnFil.a1, MnFil.a2, MnFil.c, MnFil.b). The squares shrink from 4 um on Metal1 and Metal2 to 3 um on
+# Metal5, which is also filled over the SRAMs, so that every layer stays well inside 35 to 60%. Each shape sits
+# 0.3 um inside its tile, half the spacing, so the room reaches 0.3 um closer to everything than the shapes may.
+metal_room = inside_seal.sized(-um(1.7)) - pads.sized(um(1.7))
+for number, square, bar in ((8, 4.0, (3.0, 1.0)), (10, 4.0, (1.0, 3.0)), (30, 3.5, (3.0, 1.0)),
+                            (50, 3.5, (1.0, 3.0)), (67, 3.0, (3.0, 1.0))):
+    room = metal_room - drawn(number).sized(um(0.12))
+    if number != 67:
+        room -= srams.sized(um(0.7))
+    for width, height, space in ((square, square, 5.0 - square), (2.0, 2.0, 0.6), (*bar, 0.6)):
+        placed = fill(room, (width + 0.6, height + 0.6), (width + space, height + space),
+                      {number: [(0.3, 0.3, width + 0.3, height + 0.3)]})
+        room -= placed[number].sized(um(0.3))
+    report(number)
 
-# TopMetal1 and TopMetal2: 8 um squares at 12 um pitch, 3.5 um from the grid and pads.
+# TopMetal1 and TopMetal2: 8 um squares at 12 um pitch, 3.5 um from the grid and pads and at least 3 um apart
+# (TMnFil.a, TMnFil.a1, TMnFil.b, TMnFil.c). Their tiles carry 1.5 um on each side.
 for number in (126, 134):
-    room = inside_seal - hard_blocks.sized(um(3.5)) - drawn(number, 0).sized(um(3.5)) - edge_seal.sized(um(3.5))
-    fill(number, room, 8.0, 8.0, 12.0, 12.0, 2.0, 2.0)
+    room = inside_seal.sized(-um(2.0)) - pads.sized(um(2.0)) - drawn(number).sized(um(2.0))
+    fill(room, (11.0, 11.0), (12.0, 12.0), {number: [(1.5, 1.5, 9.5, 9.5)]})
+    report(number)
 
 chip.write(output_gds)
 print(f"stream: wrote {output_gds} in {time.time() - started:.0f} s")
