@@ -113,3 +113,7 @@ with 54 windows of 800 um under 25% (M2Fil.h 34, M5Fil.h 10, M3Fil.h 5, M1Fil.h 
 decks, the front-end deck, the well deck and five of the six extra-rule decks had reported no marker when these
 figures were taken; the back-end deck and one extra-rule deck were still running, so their result on the final
 GDS is not recorded here. On run 04 they counted nothing but density.
+
+After this record, commit e9bb421 replaced the fill. On run 04's routed design it passed every density rule
+(Metal2 38.48%, Activ 35.82%) with no counted DRC marker and LVS 27 of 27. The final design's GDS was not
+streamed with it, so the figures above belong to the earlier fill.

@@ -123,9 +123,9 @@ The design is not signed off. Every item below stands in signoff/pending with it
 - The allocation-step limit: a refill step after late count changes on a long list takes 1,313 cycles against
   1,100 (design review S2). The refill pass costs one cycle per list entry, and no change has removed it yet.
 - Mutants: 25 of 30 against 26; no survivor changes a pin in a way that the specification fixes.
-- DRC: the committed fill of stream.py misses the kit's density minimums (run 04: Activ 32.7%, Metal1 32.7%,
-  Metal2 24.1% against 35%, and 56 windows under 25%), and the final GDS gives the same (54 windows); nothing
-  else was counted on run 04.
+- DRC: the final GDS was streamed by the fill of commit d82ccac and misses the kit's density minimums (Activ
+  32.7%, Metal1 32.7%, Metal2 24.3% against 35%, 54 windows under 25%). The fill of commit e9bb421 passed every
+  density rule with no other counted marker on run 04's routed design, and has not yet been run on the final one.
 - `routing:top_layer` is listed as a tool item: the 68 signal ports are the bond pads' TopMetal2 pins, which the
   check counts as signal wires above Metal5, while every signal net inside the pad ring stays on Metal1 to Metal5.
   It was tried again with signoff 1.6d on the final design, with the same result.
