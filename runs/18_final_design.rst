@@ -145,8 +145,16 @@ Sign-off
        passes (pending row)
    * - lvs
      - pass, 27 of 27
-   * - drc, goals, levels, record
-     - not reported when this record was written (DRC's decks had run for 36 minutes)
+   * - drc
+     - pass, 3 of 3: every deck ran to its end, density included, in 10,243 s; 1,016 markers inside the pad
+       cells' black boxes, where a bond pad meets its I/O cell (rules Pad.fR), are not counted by the check
+   * - goals
+     - pass, 4 of 4 (die 8,856,576 um2 among them)
+   * - frozen, rebuilt, levels, faults, record
+     - not applicable to this configuration; ``--record`` wrote 20 figures to runs/signoff.csv
+   * - verdict
+     - ``SIGNOFF OPEN windowpane_ra (not signed off): 27 passed; open: mutants, clocks`` (build_rel8/signoff_full.log,
+       the last line of the run)
 
 The ECO's last extraction read +0.003 ns of setup and +0.003 ns of hold; sign-off reads +0.0033 and +0.0034 ns.
 

@@ -295,6 +295,6 @@ um2. Utilization is cells and macros over the core.
      - 0 (sign-off)
      - +0.003 fast (sign-off)
      - 0
-     - 0 router; sign-off DRC not reported when recorded
+     - 0 router; sign-off DRC 3 of 3, every deck clean
      - 904,634
      - 52.85%

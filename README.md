@@ -41,7 +41,7 @@ in its record.
 | ingress latency, pad register to table write | <= 6 cycles | 6 edges for all 721 table writes | `make ingress-latency` in CI |
 | cells | about 31,000 | 33,172 after synthesis (31,233 logic cells, 8,042 flip-flops) | sign-off size check, run 18 |
 | utilization, routed | 52% within one point | 52.85% (904,634 um2 of cells, 1,735,332 um2 of macros, core 2,236 by 2,234 um) | scripts/check_utilization.py, run 18 |
-| die | 2,976 um square (8.80 to 8.86 mm2) | 2,976 um square, 8,856,576 um2 (the floorplan's die; sign-off goals had not reported when this was written) | sign-off goals, run 18 |
+| die | 2,976 um square (8.80 to 8.86 mm2) | 2,976 um square, 8,856,576 um2 | sign-off goals (4 of 4), run 18 |
 | signal routing layers | Metal1 to Metal5 inside the pad ring | 0 of 44,211 routed signal nets above Metal5 | scripts/check_signal_layers.py, run 18 |
 | static IR drop per rail at 1.25 times the workload | < 2% | recount sweep 0.39% on `VDD` and `VSS`, scan shift 0.20% and 0.21%; BIST 0.47% and 0.45% as a figure | scripts/ir_drop.py, run 18 (runs/ir_and_hold.txt); sign-off ir passes (2 of 2) |
 | scan flush through four chains, shift-capture-shift | passes | 17 errors (miss): 17 flip-flops of `u_table.bank_held` hold an unknown value after capture, because their gated clock went unknown; shifts clean, chains of 1,703, 1,954, 2,388 and 1,997 | scripts/scan_flush.py on the final netlist, run 18 |
@@ -50,8 +50,8 @@ in its record.
 | bench on the synthesized and final netlists | passes | passes, 24 of 24 runs | sign-off gatesim, run 18 |
 | coverage of the RTL | 90% of lines and of branches | passes, 3 of 3 items (99.49% of lines and 99.20% of branches in run 12; the figures of this run are in its report) | sign-off coverage, run 18 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 24 of 30 (miss), 1 more proved equivalent; the control-logic item passes | sign-off mutants, run 18 |
-| DRC and LVS of the final GDS | no marker; every pin on its net | run 18: LVS 27 of 27, DRC not reported when this was written; run 17: LVS 27 of 27, DRC stopped; run 12: every deck clean, density included | sign-off drc and lvs, run 18 |
-| full sign-off | SIGNOFF PASS | not signed off: the sign-off run had not ended when this was written; every check that had reported passed except clocks (clock slew) and mutants, both on the pending list | run 18 |
+| DRC and LVS of the final GDS | no marker; every pin on its net | met: DRC 3 of 3, every deck to its end, density included (1,016 markers inside the pad cells' black boxes, where a bond pad meets its I/O cell, not counted by the check); LVS 27 of 27 | sign-off drc and lvs, run 18 |
+| full sign-off | SIGNOFF PASS | not signed off: `SIGNOFF OPEN windowpane_ra (not signed off): 27 passed; open: mutants, clocks`, both on the pending list | run 18 |
 
 ## Tools
 
@@ -122,7 +122,9 @@ What was run on the final design (run 18):
 - `make signoff THREADS=8 SIGNOFF_ARGS=--record` at commit 2214959 on the databases described above: `signoff run
   signoff/windowpane_ra.toml -j 8 --record`, which also runs the bench in gate simulation on the synthesized and
   the final netlist, beside `make layout-checks`, `make ir-drop`, `make scan-flush`, `make bist-netlist` and
-  `make xcheck` with `NETLIST_DB=build/flow/6_final.odb IR_SPEF=build/flow/6_final.spef`. Its DRC, goals, levels and record checks had not reported when these figures were taken, so runs/signoff.csv was not yet rewritten.
+  `make xcheck` with `NETLIST_DB=build/flow/6_final.odb IR_SPEF=build/flow/6_final.spef`. The sign-off run ended
+  `SIGNOFF OPEN windowpane_ra (not signed off): 27 passed; open: mutants, clocks`, and runs/signoff.csv holds its
+  figures.
 - Each own check's `-bad` target, which must fail and did, and `make pinout`, `make pinout-bad`,
   `make layout-picture`, `make picture` and `make handoff` on the final database.
 - CI (`.ci/run` with an empty HOME in a clean clone of commit 906cba9, whose flow is the final one):
@@ -141,4 +143,6 @@ The design is not signed off. Every item below stands in signoff/pending with it
   lists one entry a cycle where the specification's sizing plans 32.
 - The final design (run 18) is not a rebuild from a clean checkout at one commit: its ECO rounds 4 to 8 ran on run
   17's databases with later commits' ECO script. `make signoff` from a clean checkout of the final commit has not
-  finished yet: run 19, started at commit 906cba9, was still in the flow when this was written.
+  finished yet: run 19, started at commit 906cba9, reached the GDS stream and ended there when its machine was
+  replaced, and its build folder was lost with it; run 20, from a clean checkout of commit f8e5d92 at `THREADS=8`,
+  was in the flow when this was written.
