@@ -33,6 +33,7 @@ set spi_delays [tree_setting CTS_SPI_DELAYS 1]
 set leaf_buffer [tree_setting CTS_LEAF_BUFFER sg13g2_buf_8]
 set tree_buffer [tree_setting CTS_TREE_BUFFER sg13g2_buf_8]
 set leaf_span [tree_setting CTS_LEAF_SPAN 150]
+set branch_span [tree_setting CTS_BRANCH_SPAN 400]
 foreach inst [$block getInsts] {
     if {[regexp {u_clocks[./](u_root_[0-3]|u_root_spi|u_test_1)[./]} [$inst getName]]} { lappend roots $inst }
     if {[regexp {u_clocks[./]u_inv_(a|3)$} [$inst getName]]} { lappend roots $inst }
@@ -344,6 +345,28 @@ if {$leaf_span > 0} {
         }
     }
     puts "Leaf buffers: $resized made buf_8"
+    detailed_placement -max_displacement {1000 200}
+}
+
+# BRANCH BUFFER SIZE
+# A buf_8 branch drove u_columns.clk_regs over 1,020 um of half-perimeter to seven loads, one a register 67 um away,
+# whose clock pin read 104 ps at the typical corner on placement estimates and 202 ps routed in sign-off (runs 17
+# and 18). Every buf_8 whose clock net spans more than branch_span um (400) becomes a buf_16, which brought that pin
+# to under 64 ps on the same estimates (61 buffers).
+if {$branch_span > 0} {
+    set resized 0
+    set large [[ord::get_db] findMaster sg13g2_buf_16]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_buf_8"} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        set box [$net getTermBBox]
+        if {([$box dx] + [$box dy]) > $branch_span * $dbu} {
+            $inst swapMaster $large
+            incr resized
+        }
+    }
+    puts "Branch buffers: $resized made buf_16"
     detailed_placement -max_displacement {1000 200}
 }
 
