@@ -27,6 +27,7 @@ package tb_pkg;
   int max_errors = 5;
   bit quiet = 0;
   bit trace = 0;
+  event run_end;  // the test is over and the verdict follows
 
   // ERRORS
   function automatic void fail(string text);

@@ -1176,6 +1176,7 @@ module windowpane_ra_tb;
       "cases": test_cases();
       default: fail($sformatf("unknown test %s", test));
     endcase
+    -> run_end;
     print_step_figures();
     repeat (4) @(posedge tb_clk);
     $display("%0d cycles, %0d records, %0d result words, %0d SPI reads, %0d SPI writes", cycle,
