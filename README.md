@@ -141,8 +141,6 @@ What was run on the final design (run 18):
 
 The design is not signed off. Every item below stands in signoff/pending with its figure and cause.
 
-- Clock slew at the typical corner: 1 clock pin over 150 ps (202 ps at `u_columns.pair_bit[1]`), on a branch net
-  of 922 um that a buf_8 drives. A buf_16 on long branches needs a run from the clock tree on.
 - The netlist scan flush misses 17 captures: in the capture cycle, bank 0's read register takes a word that no
   write reached, and its unknown value passes through the table update into the write-data clock gate of bank 2,
   whose clock then goes unknown. On silicon the outcome depends on the macros' power-up contents. The fix, a clock
