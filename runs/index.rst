@@ -298,3 +298,13 @@ um2. Utilization is cells and macros over the core.
      - 0 router; sign-off DRC 3 of 3, every deck clean
      - 904,634
      - 52.85%
+   * - runs 19 to 21, clean builds lost with their machines (:doc:`19_lost_runs`)
+     - 906cba9; f8e5d92; 9d7a023 (sign-off step at ed910a1)
+     - GDS; sign-off started in runs 20 and 21, none finished
+     - +0.167 (run 20), +0.076 (run 21), ECO's last extraction
+     - not recorded
+     - 0.000 (run 20), +0.001 (run 21)
+     - 0 (run 20)
+     - 0 router
+     - not recorded
+     - not recorded
