@@ -726,9 +726,14 @@ ends on the first stage of a synchronizer. Paths between groups are timed in shi
 corners.
 
 Capture mode is for scan test and is not a second functional mode. Groups 2 and 3 take the falling edge of
-``scan_clk_a`` there, so a transfer from group 0 or 1 to group 2 or 3 takes half a cycle. Ingress, the clear pass
-and a table-overflow verdict still work with ``scan_clk_a`` as the clock, but an analysis does not finish in
-capture, and none is required to.
+``scan_clk_a`` there, so a transfer from group 0 or 1 to group 2 or 3 takes half a cycle.
+
+The read data register of every ``wp_sram`` takes zeros while ``test_mode`` is high. The last shift cycles can
+leave a macro reading a word that no write has reached, and in capture its unknown data would otherwise pass
+through the table update to the write-data clock gates of groups 2 and 3 before their falling edge. With the read
+data forced to zero, the capture response does not depend on the macros' contents. The clear pass still works
+with ``scan_clk_a`` as the clock, but ingress sees every way empty, so neither a table verdict nor an analysis is
+correct in capture, and none is required to be.
 
 Clock gates are kit cells with a test enable, driven by ``scan_en``, behind the wrapper ``wp_clock_gate``.
 
@@ -834,6 +839,10 @@ wp_table_unit ports
      - in
      - 1
      - core reset
+   * - ``test_mode``
+     - in
+     - 1
+     - test mode, forces the banks' read data registers to zero
    * - ``test_en``
      - in
      - 1
@@ -934,6 +943,9 @@ wp_analysis ports
    * - ``rst_n``
      - in
      - core reset
+   * - ``test_mode``
+     - in
+     - test mode, forces the read data registers of the counter and list macros to zero
    * - ``test_en``
      - in
      - scan enable, the test enable of the unit's clock gates

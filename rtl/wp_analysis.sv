@@ -2,6 +2,7 @@
 module wp_analysis (
   input  logic [3:0]            clk_g,          // core clock, one per scan group
   input  logic                  rst_n,
+  input  logic                  test_mode,
   input  logic                  test_en,        // scan enable, opens the clock gates
 
   // TABLE UNIT CONTROL
@@ -208,6 +209,7 @@ module wp_analysis (
     .clk                (clk_g[3]),
     .clk_g              (clk_g),
     .rst_n              (rst_n),
+    .test_mode          (test_mode),
     .test_en            (test_en),
     .upd_valid          (upd_valid),
     .upd_row_en         (upd_row_en),
@@ -338,6 +340,7 @@ module wp_analysis (
   wp_cand_lists u_lists (
     .clk               (clk_g[2]),
     .rst_n             (rst_n),
+    .test_mode         (test_mode),
     .test_en           (test_en),
     .wipe_en           (wipe_en),
     .wipe_addr         (wipe_addr),

@@ -2,6 +2,7 @@
 module wp_cand_lists (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        test_en,
 
   input  logic        wipe_en,
@@ -247,6 +248,7 @@ module wp_cand_lists (
   ) u_row_list (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .test_en   (test_en),
     .men       (row_men),
     .wen       (row_wen),
@@ -266,6 +268,7 @@ module wp_cand_lists (
   ) u_col_list (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .test_en   (test_en),
     .men       (wipe_list || col_write || col_read_req),
     .wen       (wipe_list || col_write),

@@ -112,6 +112,7 @@ module wp_core (
   wp_table_unit u_table (
     .clk_g         (clk_core_g),
     .rst_n         (core_rst_n),
+    .test_mode     (test_mode),
     .test_en       (scan_en),
     .fr_valid      (fr_valid),
     .fr_data       (fr_data),
@@ -151,6 +152,7 @@ module wp_core (
   wp_analysis u_analysis (
     .clk_g            (clk_core_g),
     .rst_n            (core_rst_n),
+    .test_mode        (test_mode),
     .test_en          (scan_en),
     .accept_en        (accept_en),
     .clear_start      (clear_start),

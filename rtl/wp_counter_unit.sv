@@ -5,6 +5,7 @@ module wp_counter_unit #(
   input  logic                  clk,
   input  logic [3:0]            clk_g,          // queue bank k of each pair on clk_g[k]
   input  logic                  rst_n,
+  input  logic                  test_mode,
   input  logic                  test_en,
 
   // UPDATE BUNDLE
@@ -205,6 +206,7 @@ module wp_counter_unit #(
   ) u_row_multi (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .test_en   (test_en),
     .men       (row_men_multi),
     .wen       (row_wen),
@@ -225,6 +227,7 @@ module wp_counter_unit #(
   ) u_row_single (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .test_en   (test_en),
     .men       (row_men_single),
     .wen       (row_wen),
@@ -314,6 +317,7 @@ module wp_counter_unit #(
   ) u_col_multi (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .test_en   (test_en),
     .men       (col_men_multi),
     .wen       (col_wen),
@@ -334,6 +338,7 @@ module wp_counter_unit #(
   ) u_col_single (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .test_en   (test_en),
     .men       (col_men_single),
     .wen       (col_wen),

@@ -7,6 +7,7 @@ module wp_sram #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     test_mode,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic                     test_en,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -229,13 +230,16 @@ module wp_sram #(
   end
 
   // READ DATA REGISTER
-  // Placed at the macro pins with nothing else on the path, because the
-  // 1,024-word macros leave under 2 ns of the period after clock to data.
+  // Placed at the macro pins with one gate on the path, because the 1,024-word
+  // macros leave under 2 ns of the period after clock to data. The register
+  // takes zeros in test mode: the last shift cycles can leave the macro reading
+  // a word that was never written, and in capture that unknown word would reach
+  // the write-data clock gates of groups 2 and 3 before their own edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dout <= '0;
     end else begin
-      dout <= macro_dout;
+      dout <= macro_dout & {BITS{~test_mode}};
     end
   end
 

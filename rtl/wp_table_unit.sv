@@ -2,6 +2,7 @@
 module wp_table_unit (
   input  logic [3:0]            clk_g,          // core clock, one per scan group
   input  logic                  rst_n,
+  input  logic                  test_mode,
   input  logic                  test_en,
 
   // FAIL-RECORD PORT
@@ -174,6 +175,7 @@ module wp_table_unit (
   ) u_bank0 (
     .clk       (clk_g[0]),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .test_en   (test_en),
     .men       (port_men[0]),
     .wen       (port_write[0]),
@@ -193,6 +195,7 @@ module wp_table_unit (
   ) u_bank1 (
     .clk       (clk_g[1]),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .test_en   (test_en),
     .men       (port_men[1]),
     .wen       (port_write[1]),
@@ -212,6 +215,7 @@ module wp_table_unit (
   ) u_bank2 (
     .clk       (clk_g[2]),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .test_en   (test_en),
     .men       (port_men[2]),
     .wen       (port_write[2]),
@@ -231,6 +235,7 @@ module wp_table_unit (
   ) u_bank3 (
     .clk       (clk_g[3]),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .test_en   (test_en),
     .men       (port_men[3]),
     .wen       (port_write[3]),
