@@ -88,7 +88,8 @@ detailed_placement
 # SRAM CLOCKS
 # The tree builder gives the SRAMs a shallow tree of their own, which clocked them 2.5 ns before the registers and
 # took that much from every write and address path. Their clock pins come off before the tree is built, and each
-# goes back on the least loaded leaf that clocks its own output registers, which were on the same clock net.
+# goes back on the least loaded leaf that clocks its own output registers, which were on the same clock net. Those
+# registers take the read data directly or through the gate that zeroes it in test mode.
 set sram_leaves {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -97,7 +98,17 @@ foreach inst [$block getInsts] {
     set registers {}
     foreach output [$inst getITerms] {
         if {![string match A_DOUT* [[$output getMTerm] getName]] || [$output getNet] eq "NULL"} continue
+        set loads [[$output getNet] getITerms]
         foreach load [[$output getNet] getITerms] {
+            set cell [$load getInst]
+            if {[[$cell getMaster] isSequential] || $cell eq $inst} continue
+            foreach cell_output [$cell getITerms] {
+                if {[$cell_output isOutputSignal] && [$cell_output getNet] ne "NULL"} {
+                    lappend loads {*}[[$cell_output getNet] getITerms]
+                }
+            }
+        }
+        foreach load $loads {
             set register [$load getInst]
             set register_clock [$register findITerm CLK]
             if {[[$register getMaster] isSequential] && $register_clock ne "NULL" && [$register_clock getNet] eq $clock_net} {
