@@ -1016,8 +1016,23 @@ module windowpane_ra_tb;
     end
   endtask
 
-  // Enters capture from any state, resets the chip with rst_n while scan_clk_a runs, and waits for
-  // the clear pass to end.
+  // fr_rclk and res_clk carry the roots of groups 0 and 1, which must not move while scan_en changes.
+  int forwarded_toggles = 0;
+
+  always @(fr_rclk or res_clk)
+    forwarded_toggles++;
+
+  task automatic change_scan_en(input logic value);
+    int toggles;
+    toggles = forwarded_toggles;
+    scan_en = value;
+    #(SCAN_PERIOD_NS / 4.0);
+    if (forwarded_toggles != toggles)
+      fail($sformatf("fr_rclk or res_clk moved while scan_en changed to %b with both scan clocks low", value));
+  endtask
+
+  // Enters capture from any state and resets the chip with rst_n while scan_clk_a runs. The clear pass
+  // is left running, so the first offer of the next region waits through it.
   task automatic enter_capture(input bit fr_clk_running);
     u_driver.stop();
     set_phase(PH_SCAN);
@@ -1032,7 +1047,6 @@ module windowpane_ra_tb;
     scan_clocks_on = 1;
     repeat (4) @(posedge tb_clk);
     chip_reset(3);
-    wait_idle();
   endtask
 
   // Shift with the scan clocks running for the given periods, then both rest low and scan_en falls.
@@ -1042,8 +1056,7 @@ module windowpane_ra_tb;
     u_driver.stop();
     set_phase(PH_SCAN);
     stop_scan_clocks();
-    scan_en = 1;
-    #(SCAN_PERIOD_NS / 4.0);
+    change_scan_en(1);
     rclk_edges = u_rclk_rule.edges;
     res_clk_edges = u_res_clk_rule.edges;
     scan_clocks_on = 1;
@@ -1052,8 +1065,7 @@ module windowpane_ra_tb;
     if (u_rclk_rule.edges - rclk_edges < 2 * periods - 2 || u_res_clk_rule.edges - res_clk_edges < 2 * periods - 2)
       fail($sformatf("forwarded clocks checked at %0d and %0d edges in %0d shift periods",
                      u_rclk_rule.edges - rclk_edges, u_res_clk_rule.edges - res_clk_edges, periods));
-    scan_en = 0;
-    #(SCAN_PERIOD_NS / 4.0);
+    change_scan_en(0);
   endtask
 
   task automatic leave_test_mode();
@@ -1069,19 +1081,45 @@ module windowpane_ra_tb;
     wait_idle();
   endtask
 
-  // The capture regions overflow their table, so their verdict word needs no analysis. An analysis
-  // does not finish in capture, where groups 2 and 3 take the falling edge of scan_clk_a.
+  // One region in capture, entered during the clear pass of a reset. The read data of every macro is
+  // zero in test mode, so ingress sees every way empty and neither the result words nor the verdict are
+  // checked. The port rules still hold: the first record waits through the clear pass, every record is
+  // taken in its slot, and the region end drops fr_ready for as long as the analysis runs. A reset in
+  // the analysis then brings the clear pass and idle back.
+  localparam int CAPTURE_HOLD_CYCLES = 1500;
+
+  task automatic run_capture_region(input string name, input int spacing);
+    if (!load_case(name))
+      return;
+    note($sformatf("case %s in capture: %0d records, result words not checked", name, record_count));
+    u_driver.clear_log();
+    send_records(1, 1, FULL);
+    if (phase != PH_IDLE && phase != PH_OPEN)
+      fail($sformatf("case %s in capture: first record not taken after the clear pass (%s)", name, phase.name()));
+    send_records(2, record_count, spacing);
+    if (u_driver.transfers != record_count || phase != PH_ANALYSIS) begin
+      fail($sformatf("case %s in capture: %0d of %0d records taken, %s after the last", name, u_driver.transfers,
+                     record_count, phase.name()));
+      return;
+    end
+
+    repeat (CAPTURE_HOLD_CYCLES) @(posedge tb_clk);
+    chip_reset(3);
+    wait_idle();
+  endtask
+
+  // Capture twice, with fr_clk running and stopped, around a short shift. Then, outside test mode, the
+  // overflow verdict needs the real read data again, and a full analysis must pass.
   task automatic test_test_modes();
     watchdog_cycles = 100000;
     start_up();
     enter_capture(1);
-    run_case("table_overflow", FULL);
-    wait_idle();
+    run_capture_region("table_overflow", RANDOM);
     shift_clocks(16);
     enter_capture(0);
-    run_case("table_overflow", FULL);
-    wait_idle();
+    run_capture_region("bad_records", OFF_SLOT);
     leave_test_mode();
+    run_case("table_overflow", FULL);
     run_case("row_column_tie", FULL);
   endtask
 
