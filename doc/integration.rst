@@ -73,6 +73,11 @@ rest low while ``scan_en`` changes, and ``rst_n`` must stay high in shift and ca
 ``spi_mosi``, ``spi_cs_n`` and ``spi_miso`` to the tester while ``test_mode`` is high. After scan the flip-flops
 hold test data, so we lower ``test_mode`` with the scan clocks low and then pulse ``rst_n``.
 
+While ``test_mode`` is high, the read data register of every SRAM macro takes zeros, so a capture response never
+depends on the macros' contents and an ATPG tool can treat the macros as black boxes. The macros are still
+clocked in shift and capture, where shifted enables can write to them, so their contents are not kept across
+scan test.
+
 Clocks
 ------
 

@@ -33,11 +33,11 @@ Pins
    * - ``fr_rclk``
      - out
      - north
-     - ``fr_clk`` returned with ``fr_ready``
+     - ``fr_clk`` returned with ``fr_ready``; in shift and capture the clock of scan group 0
    * - ``res_clk``
      - out
      - east
-     - ``fr_clk`` forwarded with the result port
+     - ``fr_clk`` forwarded with the result port; in shift and capture the clock of scan group 1
    * - ``res_valid``
      - out
      - east
