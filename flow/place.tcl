@@ -124,15 +124,18 @@ set root_y [expr {[$core yMin] / double($dbu) + 5.0}]
 insert_buffer -buffer_cell sg13g2_buf_16 -net [get_full_name [get_nets -of_objects [get_pins u_pad_scan_en/p2c]]] \
     -location [list $root_x $root_y] -buffer_name scan_enable_root -net_name scan_enable_tree
 
-# test_mode is held constant in every mode, so repair_design leaves its net alone, and its pad drove 1,300 um of
-# wire to the clock multiplexers and the scan output selects at a 2 ns edge. One buffer at the pad drives it.
+# test_mode is held constant in every mode, so repair_design leaves its net alone. It reaches the clock
+# multiplexers, the scan output selects and the read data gates of all ten SRAMs, over 750 loads across the die,
+# which one buffer drove at a 9 ns edge. The case analysis comes off for the repair that builds its tree.
 set test_mode_pad [$block findInst u_pad_test_mode]
 set pad_box [$test_mode_pad getBBox]
 set root_x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2.0 / $dbu}]
 insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects [get_pins u_pad_test_mode/p2c]]] \
     -location [list $root_x $root_y] -buffer_name test_mode_root -net_name test_mode_trunk
 estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 
 # SETUP REPAIR
 # At the slow corner, with the SDC's 5% derates and 0.3 ns of uncertainty. Hold waits for the clock tree.
