@@ -308,3 +308,13 @@ um2. Utilization is cells and macros over the core.
      - 0 router
      - not recorded
      - not recorded
+   * - make signoff from a clean checkout, buf_16 branches (:doc:`22_clean_signoff_pass`)
+     - ed910a1
+     - GDS and full sign-off: SIGNOFF PASS; scan flush fails
+     - +0.076 shift, +0.103 func (sign-off)
+     - 0 (sign-off)
+     - +0.0015 fast (sign-off)
+     - 0
+     - 0 router; sign-off DRC 3 of 3
+     - 900,325
+     - 52.77%
