@@ -38,11 +38,11 @@ Every edge has three core supply pads, and the core ring on TopMetal1 and TopMet
 pad supply pairs sit on the north and east edges, beside the outputs of the fail-record and result ports.
 
 - The chip's static IR-drop limit is 2% per rail at 1.25 times the larger workload. On the final database of
-  run 18 (``make ir-drop``, runs/ir_and_hold.txt) the recount sweep gives 0.39% on both rails and scan shift 0.20%
-  on ``VDD`` and 0.21% on ``VSS``, each rail fed from its six core pads.
+  run 23 (``make ir-drop``, runs/ir_and_hold.txt) the recount sweep gives 0.39% on both rails and scan shift 0.19%
+  on each, each rail fed from its six core pads.
 - The drop of the package and the board adds to the chip's own, so the board must budget it on its side.
-- BIST runs all ten macros at once and draws 69.2 mW at the slow corner, against 36.7 mW for the
-  recount sweep (run 18). Its drop on the chip is 0.47% on ``VDD`` and 0.45% on ``VSS`` at 1.25 times, a figure
+- BIST runs all ten macros at once and draws 69.8 mW at the slow corner, against 37.3 mW for the
+  recount sweep (run 23). Its drop on the chip is 0.44% on ``VDD`` and 0.45% on ``VSS`` at 1.25 times, a figure
   for sizing the test head's supply and not a limit.
 
 Bring-up and reset
@@ -115,7 +115,7 @@ Clocks
 The forwarded clocks leave from the roots of the groups that launch their ports, so in every mode ``fr_ready`` is
 timed against ``fr_rclk`` and the result port against ``res_clk``. In shift and capture test.sdc defines both pins
 as generated clocks of the scan clock that each carries, and the tester must treat them as clocks, never sample
-them as data. Sign-off of run 18 times them so in shift and capture, with every port's setup and hold met at
+them as data. Sign-off of run 23 times them so in shift and capture, with every port's setup and hold met at
 both corners.
 
 Board assumptions
@@ -219,28 +219,27 @@ several corners loaded write_timing_model gives every view the slow clock-to-out
 sign-off extracts, with the kit's OpenRCX rules and the resistance of each via cut, and its capacitance is scaled
 to 1.12 times nominal at the slow corner and 0.88 times at the fast one, with resistance left nominal.
 
-``make handoff`` wrote every view above from the final database of run 18 (build/handoff); run 17's database gave
-the same set of files.
+``make handoff`` wrote every view above from the final database of run 23 (build/handoff).
 
 Open items
 ----------
 
 The design is not signed off. The README's table of targets and results is the record, and signoff/pending
-holds every miss with its cause. The misses of the final design (run 18) are:
+holds every miss with its cause. The misses of release 1.0 (run 23, commit 88fbfb5) are:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - figure
-   * - clock slew at the typical corner
-     - 1 of 8,042 clock pins over 150 ps, 202 ps at ``u_columns.pair_bit[1]``
-   * - mutants
-     - 24 of 30 caught, against 26
-   * - netlist scan flush
-     - 17 flip-flops of table bank 2's write-data register unknown after the capture cycle, because the enable of
-       their clock gate goes unknown there
+   * - mutants at a release
+     - 25 of 30 caught by the design's own bench, against 26 (sign-off with the extra bench passes, 26 of 30)
    * - allocation step after a list rebuild
      - 6,293 to 6,761 cycles, against 1,100
    * - ranking width
      - one list entry a cycle, where the specification's sizing plans 32
+
+The mutant score is a measure of the testbench. A list rebuild lengthens the analysis of a region with more
+than 256 rows or columns of multi-fail counts, which the test head must allow for in its time-out. The ranking
+width departs from the specification's sizing, while every step without a rebuild stays within 1,100 cycles. The clock
+insertion delay of 3.37 ns is inside the specification's 3.5 ns and over the 3.2 ns planned for it.
