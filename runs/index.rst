@@ -318,3 +318,13 @@ um2. Utilization is cells and macros over the core.
      - 0 router; sign-off DRC 3 of 3
      - 900,325
      - 52.77%
+   * - SRAM read data zeroed in test mode, test_mode tree (:doc:`23_release`)
+     - 88fbfb5 (flow restarted from placement)
+     - GDS and full sign-off: FAIL on a stale mutants row, every other check passes; scan flush passes
+     - +0.192 func and bist (sign-off)
+     - 0 (sign-off)
+     - +0.0001 fast (sign-off)
+     - 0
+     - 0 router; sign-off DRC 3 of 3
+     - 904,850
+     - 52.86%
