@@ -38,11 +38,11 @@ Every edge has three core supply pads, and the core ring on TopMetal1 and TopMet
 pad supply pairs sit on the north and east edges, beside the outputs of the fail-record and result ports.
 
 - The chip's static IR-drop limit is 2% per rail at 1.25 times the larger workload. On the final database of
-  run 23 (``make ir-drop``, runs/ir_and_hold.txt) the recount sweep gives 0.39% on both rails and scan shift 0.19%
+  run 24 (``make ir-drop``, runs/ir_and_hold.txt) the recount sweep gives 0.39% on both rails and scan shift 0.19%
   on each, each rail fed from its six core pads.
 - The drop of the package and the board adds to the chip's own, so the board must budget it on its side.
 - BIST runs all ten macros at once and draws 69.8 mW at the slow corner, against 37.3 mW for the
-  recount sweep (run 23). Its drop on the chip is 0.44% on ``VDD`` and 0.45% on ``VSS`` at 1.25 times, a figure
+  recount sweep (run 24). Its drop on the chip is 0.44% on ``VDD`` and 0.45% on ``VSS`` at 1.25 times, a figure
   for sizing the test head's supply and not a limit.
 
 Bring-up and reset
@@ -115,7 +115,7 @@ Clocks
 The forwarded clocks leave from the roots of the groups that launch their ports, so in every mode ``fr_ready`` is
 timed against ``fr_rclk`` and the result port against ``res_clk``. In shift and capture test.sdc defines both pins
 as generated clocks of the scan clock that each carries, and the tester must treat them as clocks, never sample
-them as data. Sign-off of run 23 times them so in shift and capture, with every port's setup and hold met at
+them as data. Sign-off of runs 23 and 24 times them so in shift and capture, with every port's setup and hold met at
 both corners.
 
 Board assumptions
@@ -219,21 +219,23 @@ several corners loaded write_timing_model gives every view the slow clock-to-out
 sign-off extracts, with the kit's OpenRCX rules and the resistance of each via cut, and its capacitance is scaled
 to 1.12 times nominal at the slow corner and 0.88 times at the fast one, with resistance left nominal.
 
-``make handoff`` wrote every view above from the final database of run 23 (build/handoff).
+``make handoff`` wrote every view above from the final database of run 23, which run 24 rebuilt byte for byte
+(build/handoff).
 
 Open items
 ----------
 
 The design is not signed off. The README's table of targets and results is the record, and signoff/pending
-holds every miss with its cause. The misses of release 1.0 (run 23, commit 88fbfb5) are:
+holds every miss with its cause. The misses of release 1.0 (run 24, commit 69ca214, flow of 88fbfb5) are:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - figure
-   * - mutants at a release
-     - 25 of 30 caught by the design's own bench, against 26 (sign-off with the extra bench passes, 26 of 30)
+   * - mutants
+     - 25 or 26 of 30 in sign-off with the extra bench, as one equivalence proof ends in time or not, and at
+       most 25 of 30 by the design's own bench, against 26
    * - allocation step after a list rebuild
      - 6,293 to 6,761 cycles, against 1,100
    * - ranking width

@@ -328,3 +328,13 @@ um2. Utilization is cells and macros over the core.
      - 0 router; sign-off DRC 3 of 3
      - 904,850
      - 52.86%
+   * - release 1.0, make signoff from an empty build folder (:doc:`24_release`)
+     - 88fbfb5 (sign-off at 69ca214)
+     - GDS and full sign-off: FAIL on mutants (25 of 30), every other check passes; own checks pass
+     - +0.192 func and bist (sign-off)
+     - 0 (sign-off)
+     - +0.0001 fast (sign-off)
+     - 0
+     - 0 router; sign-off DRC 3 of 3
+     - 904,850
+     - 52.86%

@@ -7,51 +7,53 @@ rows and spare columns (16 of each) until no codeword has two failing bits left.
 SG13G2: a 100 MHz core, ten single-port SRAM macros and about 33,000 standard cells inside an 84-pad ring, with
 full scan in four staggered groups, clock gating and March BIST on every macro.
 
-**The design is not signed off.** Setup and hold are met in every mode at both corners on the final design (run
-18), with the clock tree inside its insertion-delay and port-skew limits and the die at its planned 2,976 um; one
-clock pin still exceeds the clock-slew limit, the mutant score is short, the netlist scan flush misses 17 captures,
-and the allocation step after a list rebuild is long. The table below names every miss, and each stands in
-signoff/pending with its figure and cause.
+**Release 1.0 is commit 69ca214, and it is not signed off.** One `make signoff THREADS=8 SIGNOFF_ARGS=--record`
+from an empty build folder (run 24) built the final design and ran the sign-off command and the project's own
+checks. Setup, hold, clocks, electrical, DRC, LVS, IR drop and the netlist scan flush, BIST and four-state runs
+all pass. Its verdict is `SIGNOFF FAIL` on the mutants check alone, at 25 of 30 against 26, because one
+equivalence proof that run 23 finished in 4.85 s ran out of the command's CPU limit here (a 'tool:' row in
+signoff/pending). Two items of the specification stay open, each in signoff/pending with its figure and cause:
+the allocation step after a list rebuild takes about six times its limit, and the ranking passes its lists at one
+entry a cycle where the specification's sizing plans 32. The design's own bench catches at most 25 of 30
+mutants, one short of what a release needs, so `signoff run --release` would fail and was not run. Run 22, a clean
+build of commit ed910a1 before the read-data change, gave SIGNOFF PASS but failed the netlist scan flush.
 
 <img src="runs/layout.png" alt="routed layout" width="360">
 
 ## Targets and results
 
-The figures come from the final routed design of run 18 (runs/18_final_design.rst): the RTL frozen at commit
-f19da3b; synthesis to detailed routing and the ECO's first three rounds from a clean checkout of commit a6543fb
-(run 17, runs/17_clean_signoff.rst); ECO rounds 4 to 8 with the ECO script of commits cacc1e6 and 2214959; and the
-finish stage, GDS, `signoff run signoff/windowpane_ra.toml -j 8 --record` and the project's own checks from
-`make signoff THREADS=8 SIGNOFF_ARGS=--record` at commit 2214959, all at `THREADS=8`. Run 17 is the last
-`make signoff` from a clean checkout: it differs from run 18 only after the ECO's third round, and its misses are
-in its record.
+Every figure comes from run 24 (runs/24_release.rst) unless its row says otherwise: the flow, `signoff run
+signoff/windowpane_ra.toml -j 8 --record` and the project's own checks, all from one `make signoff` at
+`THREADS=8` whose flow ran at commit 88fbfb5 and whose checks read 69ca214, which changes no flow input. Run 23
+(runs/23_release.rst) built the same final database byte for byte, and the rows that say so come from it.
 
 | target (slow corner 1.08 V, 125 C, 5% OCV) | limit | measured | source |
 |---|---|---|---|
-| core clock `core_clk`, setup, every mode | 10 ns, slack >= 0 | met: worst +0.003 ns in `func` and `bist`, +0.033 ns in `shift`, +9.28 ns in `capture` | sign-off slack, run 18 |
-| hold at the slow and fast corners, every mode | >= 0 | met: worst +0.003 ns at the fast corner in every mode, +0.015 ns at the slow corner | sign-off slack, run 18 |
-| fail-record port (6.5 ns outside), result port (4.5 ns), SPI and test pins (16 ns) | slack >= 0 | met, with `fr_rclk` and `res_clk` as generated clocks in shift and capture (72 of 72 slack items) | sign-off slack, run 18 |
-| slew, capacitance and fanout | the kit's limits | met (37 of 37 items) | sign-off electrical, run 18 |
-| parasitics and routing | every net extracted and connected | met: every loaded net extracted at every corner (parasitics 3 of 3), no open net (routing 4 of 4) | sign-off parasitics and routing, run 18 |
-| clock slew at the typical corner | 150 ps | 1 of 8,042 clock pins over in every mode, 202 ps at `u_columns.pair_bit[1]` (miss) | sign-off clocks, run 18 |
-| clock insertion delay | < 3.5 ns (3.2 ns planned) | 1.94 to 3.04 ns slow, 0.84 to 1.41 ns fast | scripts/check_insertion_delay.py, run 18 |
-| skew at the port registers | 3% of the period with macros, or 500 ps | `func` 0.374 ns slow, 0.177 ns fast (45 port registers); every port-register skew item of sign-off's clocks check passes, test modes included | scripts/check_port_skew.py; sign-off clocks, run 18 |
-| hold buffers | < 8% of cell area | 4.29% (2,385 cells, 38,788 um2) | scripts/layout_figures.tcl of db42084, run 18 |
-| fail-record throughput | <= 2.0 cycles per record | 2.000 | bench `+test=workload`, run 18 |
-| allocation step, not contended | <= 1,100 cycles | column steps 1,070, row steps 336; a step after a list rebuild 6,293 to 6,761 (miss) | bench, run 18; rebuild figure from the bench of f19da3b |
-| ingress latency, pad register to table write | <= 6 cycles | 6 edges for all 721 table writes | `make ingress-latency` in CI |
-| cells | about 31,000 | 33,172 after synthesis (31,233 logic cells, 8,042 flip-flops) | sign-off size check, run 18 |
-| utilization, routed | 52% within one point | 52.85% (904,634 um2 of cells, 1,735,332 um2 of macros, core 2,236 by 2,234 um) | scripts/check_utilization.py, run 18 |
-| die | 2,976 um square (8.80 to 8.86 mm2) | 2,976 um square, 8,856,576 um2 | sign-off goals (4 of 4), run 18 |
-| signal routing layers | Metal1 to Metal5 inside the pad ring | 0 of 44,211 routed signal nets above Metal5 | scripts/check_signal_layers.py, run 18 |
-| static IR drop per rail at 1.25 times the workload | < 2% | recount sweep 0.39% on `VDD` and `VSS`, scan shift 0.20% and 0.21%; BIST 0.47% and 0.45% as a figure | scripts/ir_drop.py, run 18 (runs/ir_and_hold.txt); sign-off ir passes (2 of 2) |
-| scan flush through four chains, shift-capture-shift | passes | 17 errors (miss): 17 flip-flops of `u_table.bank_held` hold an unknown value after capture, because their gated clock went unknown; shifts clean, chains of 1,703, 1,954, 2,388 and 1,997 | scripts/scan_flush.py on the final netlist, run 18 |
-| BIST on the netlist, clean and with an injected fault | passes, and the faulty macro alone fails | passes | scripts/bist_netlist.py on the final netlist, run 18 |
-| no unknown control output after reset (Icarus, four states) | none | none in 3,261 checks | scripts/xcheck.py on the final netlist, run 18 |
-| bench on the synthesized and final netlists | passes | passes, 24 of 24 runs | sign-off gatesim, run 18 |
-| coverage of the RTL | 90% of lines and of branches | passes, 3 of 3 items (99.49% of lines and 99.20% of branches in run 12; the figures of this run are in its report) | sign-off coverage, run 18 |
-| mutants | 26 of 30, and 14 of 20 in control logic | 24 of 30 (miss), 1 more proved equivalent; the control-logic item passes | sign-off mutants, run 18 |
-| DRC and LVS of the final GDS | no marker; every pin on its net | met: DRC 3 of 3, every deck to its end, density included (1,016 markers inside the pad cells' black boxes, where a bond pad meets its I/O cell, not counted by the check); LVS 27 of 27 | sign-off drc and lvs, run 18 |
-| full sign-off | SIGNOFF PASS | not signed off: `SIGNOFF OPEN windowpane_ra (not signed off): 27 passed; open: mutants, clocks`, both on the pending list | run 18 |
+| core clock `core_clk`, setup, every mode | 10 ns, slack >= 0 | met: worst +0.192 ns in `func` and `bist`, +0.374 ns in `shift`, +9.67 ns in `capture` | sign-off slack |
+| hold at the slow and fast corners, every mode | >= 0 | met: worst +0.0001 ns at the fast corner, +0.002 ns at the slow corner, in every mode | sign-off slack |
+| fail-record port (6.5 ns outside), result port (4.5 ns), SPI and test pins (16 ns) | slack >= 0 | met, with `fr_rclk` and `res_clk` as generated clocks in shift and capture (72 of 72 slack items) | sign-off slack |
+| slew, capacitance and fanout | the kit's limits | met (37 of 37 items) | sign-off electrical |
+| parasitics and routing | every net extracted and connected | met: parasitics 3 of 3, routing 4 of 4 | sign-off parasitics and routing |
+| clock slew at the typical corner, skew at the port registers | 150 ps; 3% of the period with macros, or 500 ps | met: clocks 29 of 29 in every mode | sign-off clocks |
+| clock insertion delay | < 3.5 ns (3.2 ns planned) | 1.88 to 3.37 ns slow, 0.82 to 1.68 ns fast; the 3.37 ns is over the planned 3.2 ns, at the gated clock of `u_columns.g_max[1]` (run 22: 2.99 ns) | scripts/check_insertion_delay.py |
+| skew at the port registers, own figure | 0.5 ns | `func` 0.452 ns slow, 0.230 ns fast (45 port registers) | scripts/check_port_skew.py |
+| hold buffers | < 8% of cell area | 3.26% (1,813 cells, 29,486 um2) | scripts/layout_figures.tcl |
+| fail-record throughput | <= 2.0 cycles per record | 2.000 | bench `+test=workload` |
+| allocation step, not contended | <= 1,100 cycles | column steps 1,070, row steps 336; a step after a list rebuild 6,293 to 6,761 (miss) | bench; rebuild figure from the bench of f19da3b |
+| ingress latency, pad register to table write | <= 6 cycles | 6 edges for all 721 table writes | `make ingress-latency`, CI of 88fbfb5 |
+| cells | about 31,000 | 31,666 logic cells, 33,597 after synthesis with buffers and ties, 8,042 flip-flops | sign-off size check |
+| utilization, routed | 52% within one point | 52.86% (904,850 um2 of cells, 1,735,332 um2 of macros, core 2,236 by 2,234 um) | scripts/check_utilization.py |
+| die | 2,976 um square (8.80 to 8.86 mm2) | 2,976 um square, 8,856,576 um2 | sign-off goals (4 of 4) |
+| signal routing layers | Metal1 to Metal5 inside the pad ring | 0 of 44,272 routed signal nets above Metal5 | scripts/check_signal_layers.py |
+| static IR drop per rail at 1.25 times the workload | < 2% | recount sweep 0.39% on `VDD` and `VSS`, scan shift 0.19% on each; BIST 0.44% and 0.45% as a figure | scripts/ir_drop.py (runs/ir_and_hold.txt); sign-off ir passes (2 of 2) |
+| scan flush through four chains, shift-capture-shift | passes | passes: chains of 1,703, 1,954, 2,388 and 1,997, every flop checked after the hand-over, the capture and the unload | scripts/scan_flush.py on the final netlist |
+| BIST on the netlist, clean and with an injected fault | passes, and the faulty macro alone fails | passes | scripts/bist_netlist.py on the final netlist |
+| no unknown control output after reset (Icarus, four states) | none | none in 3,261 checks | scripts/xcheck.py on the final netlist |
+| bench on the synthesized and final netlists | passes | passes, 24 of 24 runs | sign-off gatesim |
+| coverage of the RTL | 90% of lines and of branches | passes: 99.5% of lines and 99.2% of branches by the design's own bench | sign-off coverage |
+| mutants | 26 of 30, and 14 of 20 in control logic | 25 of 30 (miss), 1 proved equivalent; 26 of 30 in run 23, where mutant 2 was proved equivalent; control 19 of 20 passes | sign-off mutants |
+| DRC and LVS of the final GDS | no marker; every pin on its net | met: DRC 3 of 3, every deck to its end with density, in 4,457 s (1,016 markers inside the pad cells' black boxes, where a bond pad meets its I/O cell, not counted by the check); LVS 27 of 27 | sign-off drc and lvs |
+| full sign-off | SIGNOFF PASS | not signed off: `SIGNOFF FAIL windowpane_ra (not signed off): 28 passed; failed: mutants` | sign-off |
 
 ## Tools
 
@@ -118,37 +120,49 @@ No pin carries the clock roots of scan groups 2 and 3. A copy of the bench, list
 signoff/windowpane_ra.toml, adds tb/tb_clock_roots.sv, which binds a rule to the five clock roots and holds each
 to the clock and edge that the specification's test-mode table gives its group in func, shift, capture and bist.
 The rule reaches inside the design, which the design's own bench may not, so the copy counts for coverage and
-mutants but not at a release. With it the mutants check catches 26 of 30 (26 needed) and 19 of 20 in control
-logic. The design's own bench alone catches 25 of 30, one short of what a release needs.
+mutants but not at a release.
+
+Since commit 9da698e the read data registers of the SRAMs take zeros in test mode, so the bench's test_modes run
+checks the port rules of capture mode (records taken in their slots after the clear pass, `fr_ready` low after a
+region end, the forwarded clocks still while `scan_en` changes) and no verdict there. It pulses `rst_n` in
+capture to end a region's analysis, which the specification's scan procedure does not use.
 
 The RTL is frozen at commit f19da3b (the specification, section RTL freeze). From then on an RTL change needs a
-reason from a report, a review finding or a failing test.
+reason from a report, a review finding or a failing test. The read-data change of 9da698e has the netlist scan
+flush miss of runs 17 to 22 as its reason.
 
-What was run on the final design (run 18):
+What was run for release 1.0 (run 24):
 
-- `make signoff THREADS=8 SIGNOFF_ARGS=--record` at commit 2214959 on the databases described above: `signoff run
-  signoff/windowpane_ra.toml -j 8 --record`, which also runs the bench in gate simulation on the synthesized and
-  the final netlist, beside `make layout-checks`, `make ir-drop`, `make scan-flush`, `make bist-netlist` and
-  `make xcheck` with `NETLIST_DB=build/flow/6_final.odb IR_SPEF=build/flow/6_final.spef`. The sign-off run ended
-  `SIGNOFF OPEN windowpane_ra (not signed off): 27 passed; open: mutants, clocks`, and runs/signoff.csv holds its
-  figures.
-- Each own check's `-bad` target, which must fail and did, and `make pinout`, `make pinout-bad`,
-  `make layout-picture`, `make picture` and `make handoff` on the final database.
-- CI (`.ci/run` with an empty HOME in a clean clone of commit 906cba9, whose flow is the final one):
-  `ci: 6 passed, 0 failed`, in 16 minutes.
+- `make signoff THREADS=8 SIGNOFF_ARGS=--record` in a new worktree of commit 88fbfb5 with build/ empty. Before
+  its sign-off step began, the worktree moved to commit 69ca214, which changes no file that the flow reads (only
+  signoff/pending, documents and runs/), so the command and the project's own checks read 69ca214. It ran
+  `signoff run signoff/windowpane_ra.toml -j 8 --record` (the bench in gate simulation on the synthesized and
+  final netlists included) beside `make layout-checks`, `make ir-drop`, `make scan-flush`, `make bist-netlist`
+  and `make xcheck` with `NETLIST_DB=build/flow/6_final.odb IR_SPEF=build/flow/6_final.spef`. runs/signoff.csv
+  holds its figures.
+- On run 23's database, whose flow figures run 24 repeats: each own check's `-bad` target, which must fail and
+  did, and `make pinout`, `make pinout-bad`, `make layout-picture`, `make picture` and `make handoff`.
+- CI (`.ci/run` with an empty HOME in a clean clone of commit 88fbfb5): `ci: 6 passed, 0 failed`, in 10 minutes.
+  Its mutants check read 25 of 30 and stood open on the pending row of that commit: mutant 2's equivalence proof
+  ended undecided at the command's 20 s CPU limit on a machine loaded with two other runs, while both sign-off
+  runs of the day proved it.
 
 ## Open items
 
-The design is not signed off. Every item below stands in signoff/pending with its figure and cause.
+The design is not signed off. The first three items stand in signoff/pending with their figures and causes.
 
-- The netlist scan flush misses 17 captures: in the capture cycle, bank 0's read register takes a word that no
-  write reached, and its unknown value passes through the table update into the write-data clock gate of bank 2,
-  whose clock then goes unknown. On silicon the outcome depends on the macros' power-up contents. The fix, a clock
-  gate that holds each SRAM read register in capture, changes frozen RTL and needs a run from synthesis on.
-- The allocation step after a list rebuild takes 6,293 to 6,761 cycles against 1,100, and the ranking passes its
-  lists one entry a cycle where the specification's sizing plans 32.
-- The final design (run 18) is not a rebuild from a clean checkout at one commit: its ECO rounds 4 to 8 ran on run
-  17's databases with later commits' ECO script. `make signoff` from a clean checkout of the final commit has not
-  finished yet: run 19, started at commit 906cba9, reached the GDS stream and ended there when its machine was
-  replaced, and its build folder was lost with it; run 20, from a clean checkout of commit f8e5d92 at `THREADS=8`,
-  was in the flow when this was written.
+- The allocation step after a list rebuild takes 6,293 to 6,761 cycles against 1,100. A rebuild reads every
+  counter word twice, and happens only when a list is incomplete and runs out of candidates. Keeping the lists
+  exact without a rebuild needs a change of the ranking's architecture, which has not been made.
+- The ranking passes its lists one entry a cycle where the specification's sizing plans 32.
+- Mutants: the sign-off check reads 26 of 30 when mutant 2's equivalence proof ends within the command's 20 s
+  CPU limit (runs 22 and 23) and 25 of 30 when it does not (run 24 and the CI run of 88fbfb5), against 26. The
+  same mutant of the same design gets both verdicts, and the command's help speaks of about a minute, so it stands
+  in signoff/pending as a 'tool:' row. No own check stands in for it, because a mutation proof of the project's
+  own would repeat the command's check. The design's own bench catches 25 of 30 at best, one short of a
+  release: the four survivors (the SPI status ready bit without its clearing term, recount slice 1's active
+  stuck at 1, bit 8 of the row ranking's read count, and the list stream's queue load) change no pin in any state
+  that the chip reaches, as traced for run 18's draw, and no pin shows group 2's clock root.
+- The clock insertion delay reaches 3.37 ns at the gated clock of `u_columns.g_max[1]`, under the specification's
+  3.5 ns but over the 3.2 ns planned for it (2.99 ns in run 22, before the read-data change).
+- The bench's test_modes run pulses `rst_n` in capture, which the specification's scan procedure does not use.
