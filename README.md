@@ -140,12 +140,11 @@ What was run for release 1.0 (run 24):
   final netlists included) beside `make layout-checks`, `make ir-drop`, `make scan-flush`, `make bist-netlist`
   and `make xcheck` with `NETLIST_DB=build/flow/6_final.odb IR_SPEF=build/flow/6_final.spef`. runs/signoff.csv
   holds its figures.
-- On run 23's database, whose flow figures run 24 repeats: each own check's `-bad` target, which must fail and
+- On run 23's final database, which run 24 rebuilt byte for byte: each own check's `-bad` target, which must fail and
   did, and `make pinout`, `make pinout-bad`, `make layout-picture`, `make picture` and `make handoff`.
 - CI (`.ci/run` with an empty HOME in a clean clone of commit 88fbfb5): `ci: 6 passed, 0 failed`, in 10 minutes.
   Its mutants check read 25 of 30 and stood open on the pending row of that commit: mutant 2's equivalence proof
-  ended undecided at the command's 20 s CPU limit on a machine loaded with two other runs, while both sign-off
-  runs of the day proved it.
+  ended undecided at the command's 20 s CPU limit, as in run 24, while run 23's sign-off proved it.
 
 ## Open items
 
