@@ -142,9 +142,10 @@ What was run for release 1.0 (run 24):
   holds its figures.
 - On run 23's final database, which run 24 rebuilt byte for byte: each own check's `-bad` target, which must fail and
   did, and `make pinout`, `make pinout-bad`, `make layout-picture`, `make picture` and `make handoff`.
-- CI (`.ci/run` with an empty HOME in a clean clone of commit 88fbfb5): `ci: 6 passed, 0 failed`, in 10 minutes.
-  Its mutants check read 25 of 30 and stood open on the pending row of that commit: mutant 2's equivalence proof
-  ended undecided at the command's 20 s CPU limit, as in run 24, while run 23's sign-off proved it.
+- CI (`.ci/run` with an empty HOME in clean clones): `ci: 6 passed, 0 failed` at commit 88fbfb5 in 10 minutes and
+  at commit 1ecd7fd in 11 minutes. Both mutants checks read 25 of 30, with mutant 2's equivalence proof undecided
+  at the command's 20 s CPU limit as in run 24, while run 23's sign-off proved it. They stood open on the pending
+  row of each commit.
 
 ## Open items
 
