@@ -338,3 +338,13 @@ um2. Utilization is cells and macros over the core.
      - 0 router; sign-off DRC 3 of 3
      - 904,850
      - 52.86%
+   * - insertion-delay trials on run 24's placement (:doc:`26_insertion_delay_trials`)
+     - 88fbfb5 placement, trial copies of the tree stage
+     - clock tree (placement estimates); none kept
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not run
