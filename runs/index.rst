@@ -342,6 +342,12 @@ um2. Utilization is cells and macros over the core.
      - 61994a2
      - model study only, no flow
      - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
    * - insertion-delay trials on run 24's placement (:doc:`26_insertion_delay_trials`)
      - 88fbfb5 placement, trial copies of the tree stage
      - clock tree (placement estimates); none kept
@@ -350,8 +356,5 @@ um2. Utilization is cells and macros over the core.
      - not run
      - not run
      - not run
-<<<<<<< HEAD
      - not recorded
-=======
->>>>>>> 9b345c0 (Run 25 record and study: two more attempts at the step limit for steps with a list rebuild, in the model only. Best-line lists with an exact histogram of the unlisted counts remove the used-up and pre-verdict rebuilds and turn 141 of 2,627 generated regions from unrepairable to repairable, but 328 steps still rebuild (earliest step 2), worst case about 7,800 cycles as today. Running the rebuild ahead in free counter cycles needs a second list and tag field that the chip lacks (every rebuild step still at least 3,725 cycles), and even with them lists emptied at step 3 leave at most 1,670 free row-counter cycles (step of 2,048 or more). Today's rules rebuild inside a step in 343 of the 2,627 regions, none of them random, band, pair or row-only maps)
      - not run
