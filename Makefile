@@ -313,6 +313,39 @@ ingress-latency-bad: $(LATENCY_BENCH)
 	    echo "ingress latency passed with a limit of 5 edges"; exit 1; fi
 	echo "ingress latency failed with a limit of 5 edges, as it must"
 
+# STEP TIME
+# The bench on the same cells and SRAM models, with every uncontended step measured in full, list rebuild
+# included, against the specification's 1,100 cycles. The first three cases have a step with a rebuild, which
+# the chip does not meet (allocation_step_rebuild in signoff/pending), so the target fails today. The last has
+# no rebuild and must pass. It is not run in CI.
+STEP_TIME_DIR ?= build/step_time
+STEP_TIME_BENCH := $(STEP_TIME_DIR)/obj/step_time
+STEP_TIME_CASES := full_list refill_full_lists workload rows_packed_late
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+.PHONY: step-time
+$(STEP_TIME_BENCH): $(RTL_FILES) $(BENCH_FILES) tests/netlist/verilator_cells.v
+	mkdir -p $(STEP_TIME_DIR)
+	yosys -q -p "read_liberty -ignore_miss_func $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; \
+	    write_verilog -noattr $(STEP_TIME_DIR)/cells.v" > $(STEP_TIME_DIR)/cells.log
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) -DFUNCTIONAL --timescale 1ns/1ps \
+	    --top-module windowpane_ra_tb --Mdir $(STEP_TIME_DIR)/obj -o step_time \
+	    $(STEP_TIME_DIR)/cells.v tests/netlist/verilator_cells.v \
+	    $(foreach macro,1024x64 1024x32 512x64 256x32,$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(macro)_c2_bm_bist.v) \
+	    $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	    $(RTL_FILES) $(BENCH_FILES) > $(STEP_TIME_DIR)/build.log 2>&1
+
+step-time: $(STEP_TIME_BENCH)
+	status=0; \
+	for case in $(STEP_TIME_CASES); do \
+	    log=$(STEP_TIME_DIR)/$$case.log; \
+	    $(STEP_TIME_BENCH) +test=cases +cases=$$case +whole_steps +quiet > $$log 2>&1 || true; \
+	    if ! grep "^whole steps" $$log; then echo "whole steps $$case: no result, see $$log"; status=1; fi; \
+	    grep -q "^BENCH PASS" $$log || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "STEP TIME PASS"; else echo "STEP TIME FAIL"; fi; \
+	exit $$status
+
 # NETLIST SIMULATION AND IR DROP
 # The scan flush, the BIST run and the four-state run take any netlist written from the flow's database, and
 # ir-drop takes the database itself. Each *-bad target runs a check on a faulty input and must see it fail.

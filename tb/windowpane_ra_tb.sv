@@ -370,6 +370,15 @@ module windowpane_ra_tb;
   // sweep would repeat the row pass after the drain and hide the lag that the cases are meant to test.
   string uncontended_cases[$] = {"queue_bank_wait", "two_listed_rows", "start_slot_wrap", "rows_packed_late"};
 
+  // WHOLE STEPS
+  // With +whole_steps every uncontended step is also measured in full, a list rebuild included, from the
+  // cycle after the previous step-end word to its own. The list build that comes before the first step is
+  // not seen at the pins, and that step never follows a rebuild, so its cycle field is its whole length.
+  bit whole_steps = $test$plusargs("whole_steps");
+  int whole_count = 0;
+  longint whole_longest = -1;
+  string whole_over = "";
+
   task automatic wait_count(input int target, input longint budget);
     longint limit;
     limit = cycle + budget;
@@ -503,6 +512,9 @@ module windowpane_ra_tb;
                            step_cycles, ROW_STEP_CYCLES));
           if (!word[13] && !word[11] && step_cycles > max_field)
             max_field = step_cycles;
+          if (whole_steps && !word[13])
+            check_whole_step(name, steps, region_steps > 0 ? measured : step_cycles, word[11],
+                             region_steps == 0 && word[11]);
           last_field = step_cycles;
           region_steps++;
           steps_seen++;
@@ -536,6 +548,25 @@ module windowpane_ra_tb;
     if (registers && !test_mode)
       check_registers(name, verdict, verdict_cycle, rows, columns, steps, last_field, max_field);
   endtask
+
+  function automatic void check_whole_step(input string name, input int step, input longint cycles,
+                                           input bit rebuilt, input bit unseen);
+    if (unseen) begin
+      fail($sformatf("whole step %s %0d: a first step with a rebuild, whose start the pins do not show", name,
+                     step));
+      whole_over = {whole_over, whole_over == "" ? "" : ", ", $sformatf("%s step %0d (not measured)", name, step)};
+      return;
+    end
+    whole_count++;
+    if (cycles > whole_longest)
+      whole_longest = cycles;
+    if (cycles > STEP_LIMIT) begin
+      fail($sformatf("whole step %s %0d: %0d cycles, rebuilt %b, over the %0d of an uncontended step", name, step,
+                     cycles, rebuilt, STEP_LIMIT));
+      whole_over = {whole_over, whole_over == "" ? "" : ", ",
+                    $sformatf("%s step %0d (%0d cycles, rebuilt %b)", name, step, cycles, rebuilt)};
+    end
+  endfunction
 
   task automatic check_registers(input string name, input logic [15:0] verdict, input longint verdict_cycle,
                                  input int rows, input int columns, input int steps, input longint last_field,
@@ -1159,6 +1190,8 @@ module windowpane_ra_tb;
   endtask
 
   // Any cases in a row, for reproducing a failure: +test=cases +cases=NAME,NAME,...
+  string cases_list = "";
+
   task automatic test_cases();
     string list;
     int start;
@@ -1167,6 +1200,7 @@ module windowpane_ra_tb;
     start_up();
     if (!$value$plusargs("cases=%s", list))
       list = "";
+    cases_list = list;
     start = 0;
     for (int i = 0; i <= list.len(); i++)
       if (i == list.len() || list[i] == ",") begin
@@ -1216,6 +1250,10 @@ module windowpane_ra_tb;
     endcase
     -> run_end;
     print_step_figures();
+    if (whole_steps)
+      $display("whole steps %s: %0d uncontended, longest %0d cycles, over %0d: %s",
+               test == "cases" ? cases_list : test, whole_count, whole_longest, STEP_LIMIT,
+               whole_over == "" ? "none" : whole_over);
     repeat (4) @(posedge tb_clk);
     $display("%0d cycles, %0d records, %0d result words, %0d SPI reads, %0d SPI writes", cycle,
              u_driver.transfers, u_monitor.count, u_spi.reads, u_spi.writes);

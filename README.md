@@ -74,6 +74,7 @@ with the OpenROAD flow platform files at `$FLOW_HOME/platforms/ihp-sg13g2` (read
 | `make pinout` | rewrites doc/pinout.rst from the final database |
 | `make layout-checks`, `make scan-flush`, `make bist-netlist`, `make xcheck`, `make ir-drop` | the project's own checks (each has a `-bad` target that runs it on a faulty input and must fail) |
 | `make ingress-latency` | the ingress latency test on the RTL (`make ingress-latency-bad` sets its limit to 5 edges and must fail) |
+| `make step-time` | the bench with `+whole_steps` on the cases full_list, refill_full_lists, workload and rows_packed_late: every uncontended step measured in full, list rebuild included, against 1,100 cycles; one line a case, then `STEP TIME PASS` or `STEP TIME FAIL`. It fails today on the three steps with a rebuild (the open item below) and is not part of CI |
 | `python3 model/make_vectors.py` | regenerates the bench vectors in tb/vectors from tests/cases |
 
 build/ is the output folder. A developer may link it to a cache folder, and a clean checkout makes it.
