@@ -72,14 +72,15 @@ ports = ["spi_miso", "scan_out*"]
 stage = "layout"
 reason = "Scan flip-flops are swapped in and the four chains stitched after synthesis, so the chain outputs differ from the RTL in test mode."
 
-# CLOCK ROOTS
+# CLOCK ROOTS AND ROW LIST READS
 # No pin carries the roots of scan groups 2 and 3, so a copy of the bench binds a rule to the five clock roots
-# and holds each to its clock in func, shift, capture and bist. The rule reaches inside the design, which the
-# design's own bench may not, so this bench counts for coverage and mutants and not at a release.
+# and holds each to its clock in func, shift, capture and bist. It also binds a rule to the row list macro, since
+# a row pass that reads a slot twice changes no pin. The rules reach inside the design, which the design's own
+# bench may not, so this bench counts for coverage and mutants and not at a release.
 [[extra_bench]]
 top = "windowpane_ra_tb"
 files = ["tb/tb_pkg.sv", "tb/tb_record_driver.sv", "tb/tb_result_monitor.sv", "tb/tb_spi_master.sv", "tb/tb_clock_follower.sv",
-         "tb/windowpane_ra_tb.sv", "tb/tb_clock_roots.sv"]
+         "tb/windowpane_ra_tb.sv", "tb/tb_clock_roots.sv", "tb/tb_row_list_reads.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=test_modes", "+test=bist_pass"]
 
