@@ -121,7 +121,42 @@ No pin carries the clock roots of scan groups 2 and 3. A copy of the bench, list
 signoff/windowpane_ra.toml, adds tb/tb_clock_roots.sv, which binds a rule to the five clock roots and holds each
 to the clock and edge that the specification's test-mode table gives its group in func, shift, capture and bist.
 The rule reaches inside the design, which the design's own bench may not, so the copy counts for coverage and
-mutants but not at a release.
+mutants but not at a release. The copy also adds tb/tb_row_list_reads.sv, which binds a rule to the row list
+macro: a row pass reads each listed slot once, so no slot may be read twice between the spare word and the
+step-end word of an uncontended step.
+
+### Mutant survivors
+
+We traced each survivor of the design's own bench in sign-off's draw through the RTL. We also ran the twelve
+bench runs on sign-off's mutated flat netlist with each survivor on and with none, and compared a trace of the
+chip outputs and of every SRAM macro's functional pins (a bound probe, not committed). Only mutant 10 changed
+a trace. Probes on the RTL in the same runs saw no clearing state with another status bit, no push onto a
+waiting entry of the column pass's queue in over 17,000 pushes, and no row list request during a serial write.
+
+- Mutant 10 inverts bit 8 of `reads_left - 1` in wp_row_rank. After an odd number of grants the count is 256
+  too high, so a pass over an odd number of rows goes on reading from its first slot until its last word is
+  used. The extra reads show only at the row list macro's pins. The row list rule of the extra bench catches it
+  in both of that bench's runs, and it fails 10 of the 12 runs when compiled into the whole bench.
+- Mutant 3 drops `!status[3]` from the ready bit of the SPI status byte. Clearing is high only in the states
+  S_CLEAR_START and S_CLEAR, whose decode keeps idle, analysis and BIST low. Region open is cleared by the region
+  end that starts the analysis, and BIST arm goes back to idle on a region start, so it is low in the clear pass
+  too. The term never decides the bit.
+- Mutant 7 holds `active` of recount slice 1 at 1. The bundle valid, the OR of the four `active` bits, is used
+  only ANDed with a lane enable, and each `active` is the OR of its slice's lane enables, registered at the same
+  edge. It is a redundant enable.
+- Mutant 16 loads one entry of the wp_list_stream queue at every push. Pushes come only in the column pass, which
+  starts once the counters are idle and then gets a counter read in every cycle, because `stream_ready` needs only
+  empty update stages, no clear and no build scan. Each entry is popped at the edge after its push, so no push
+  meets a waiting entry.
+- Mutant 108 lets a row list read be granted during a serial list write. The serial writes of the second build
+  pass end at most four cycles after the last word's tag write, and the row pass makes its first request in the
+  fifth (build end, rank start, pass start, pass set-up), so a request never meets a serial write. The steps run
+  reaches that bound, with a first request in the cycle after a serial write.
+
+In test mode every macro reads zeros, so no line is listed, no update is queued and these arguments still hold.
+The own bench therefore stays at 25 of 30 when mutant 2 is proved equivalent and 24 when its proof is undecided,
+because the one survivor with an effect shows only at a macro's pins, which that bench may not watch. With the
+extra bench the check read 27 of 30 in a run that proved mutant 2 equivalent, and would read 26 where it is not.
 
 Since commit 9da698e the read data registers of the SRAMs take zeros in test mode, so the bench's test_modes run
 checks the port rules of capture mode (records taken in their slots after the clear pass, `fr_ready` low after a
@@ -161,9 +196,10 @@ The design is not signed off. The first three items stand in signoff/pending wit
   same mutant of the same design gets both verdicts, and the command's help speaks of about a minute, so it stands
   in signoff/pending as a 'tool:' row. No own check stands in for it, because a mutation proof of the project's
   own would repeat the command's check. The design's own bench catches 25 of 30 at best, one short of a
-  release: the four survivors (the SPI status ready bit without its clearing term, recount slice 1's active
-  stuck at 1, bit 8 of the row ranking's read count, and the list stream's queue load) change no pin in any state
-  that the chip reaches, as traced for run 18's draw, and no pin shows group 2's clock root.
+  release: three of its four survivors change nothing, the fourth changes only the row list macro's reads
+  (Mutant survivors above), and no pin shows group 2's clock root. With the row list rule in the extra bench the
+  check passes either way (27 of 30 in build/signoff_mut, at commit 99d1a82), so the 'tool:' row no longer fails
+  outside a release.
 - The clock insertion delay reaches 3.37 ns at the gated clock of `u_columns.g_max[1]`, under the specification's
   3.5 ns but over the 3.2 ns planned for it (2.99 ns in run 22, before the read-data change).
 - The bench's test_modes run pulses `rst_n` in capture, which the specification's scan procedure does not use.
