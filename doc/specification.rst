@@ -621,7 +621,12 @@ up. The rebuild takes:
 
 With the repeated pick and the step that follows, such a step takes at most about 7,800 cycles, seven times the
 statement of work's limit. The bench measured 6,293 to 6,761 cycles for the three steps with a rebuild in its
-runs (cases ``full_list``, ``refill_full_lists`` and ``workload``). The miss is open.
+runs (cases ``full_list``, ``refill_full_lists`` and ``workload``). The miss is open. Besides the ranking of the first
+version, two more ways were judged in the reference model (run 25): lists that hold the best lines with an exact
+histogram of the unlisted counts, which removes the rebuilds for a used-up kind but still needs the full rebuild
+when an unlisted line could rank first, and a rebuild made ahead in the counters' free cycles, which needs a second
+pair of list macros and a second list tag in the counter words, and even then finds too few free cycles when the
+lists run out at the third step. Neither brings every step within the limit.
 
 Resets
 ------
