@@ -260,9 +260,9 @@ ci-flow: $(BUILD)/4_1_global.odb
 
 # FULL SIGN-OFF
 # Rebuilds every result from the RTL to GDS, then runs the sign-off command, the layout checks and the netlist
-# checks on the final database and netlist. The sign-off command runs in the background beside the project's own
-# checks, which end long before it; so the IR record, which refuses a dirty tree, is written before a run with
-# SIGNOFF_ARGS=--record rewrites runs/signoff.csv at its end. Every step runs even when an earlier one fails, and the
+# checks on the final database and netlist, and the step-time check on the RTL. The sign-off command runs in the
+# background beside the project's own checks, which end long before it; so the IR record, which refuses a dirty
+# tree, is written before a run with SIGNOFF_ARGS=--record rewrites runs/signoff.csv at its end. Every step runs even when an earlier one fails, and the
 # target fails if any did.
 SIGNOFF_ARGS ?=
 signoff: $(BUILD)/6_final.gds
@@ -270,6 +270,7 @@ signoff: $(BUILD)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/full > build/signoff_full.log 2>&1 & \
 	signoff_pid=$$!; \
 	$(MAKE) layout-checks || status=1; \
+	$(MAKE) step-time || status=1; \
 	for check in ir-drop scan-flush bist-netlist xcheck; do \
 	    $(MAKE) $$check NETLIST_DB=$(BUILD)/6_final.odb IR_SPEF=$(BUILD)/6_final.spef || status=1; \
 	done; \
@@ -317,7 +318,7 @@ ingress-latency-bad: $(LATENCY_BENCH)
 # The bench on the same cells and SRAM models, with every uncontended step measured in full, list rebuild
 # included, against the specification's 1,100 cycles. The first three cases have a step with a rebuild, which
 # the chip does not meet (allocation_step_rebuild in signoff/pending), so the target fails today. The last has
-# no rebuild and must pass. It is not run in CI.
+# no rebuild and must pass. make signoff runs it, and CI does not.
 STEP_TIME_DIR ?= build/step_time
 STEP_TIME_BENCH := $(STEP_TIME_DIR)/obj/step_time
 STEP_TIME_CASES := full_list refill_full_lists workload rows_packed_late
