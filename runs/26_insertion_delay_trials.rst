@@ -3,7 +3,7 @@ Run 26: insertion-delay trials
 
 Runs 23 and 24 read a core clock insertion delay of 1.88 to 3.37 ns at the slow corner in sign-off's parasitics.
 That is inside the specification's 3.5 ns but over the 3.2 ns that we plan for, so that closure changes cannot take
-the last tenth of a nanosecond. This run tried five changes to the tree on one placement and kept none of them.
+the last tenth of a nanosecond. This run tried six changes to the tree on one placement and kept none of them.
 
 Every trial ran the tree stage on run 24's placed database (``4_place.odb`` of commit 88fbfb5, the same placement
 as the release) with ``scripts/tree_trial.sh ... THREADS=4``, then scripts/layout_figures.tcl on placement
@@ -66,18 +66,24 @@ Trials
        onto an earlier branch of its own group within 600 um, through a buf_8 beside the gate
      - 1.94 to 3.35
      - 0.98 to 1.94
+   * - F
+     - the forwarded-clock output pads of groups 0 and 1 taken off their root nets while the tree is built, and
+       put back before their pad buffers
+     - 1.94 to 3.04
+     - 0.98 to 1.76
 
 What we learned:
 
 - A. The tree builder builds no tree behind a buffer that we insert on a root net. The gates took the clock
   earlier (the gate of ``g_max[1]`` at 1.81 ns, against 2.30 ns), but the registers were left to the fanout split
   of the tree stage, which chained them through up to nine levels.
-- B and C. A tree made only of fanout splits and far-sink buffers runs long nets from buffers placed at the middle of groups
-  that span the die, and the latest gated registers came out no earlier.
+- B and C. A tree made only of fanout splits and far-sink buffers runs long nets from buffers placed at the middle
+  of groups that span the die, and the latest gated registers came out no earlier.
 - D. None of the tree builder's options moved the group 0 gates earlier.
 - E. No branch of group 0 that takes the clock 0.2 ns before its late gates comes within 600 um of them, so only
   gates of groups 1 to 3 moved (23 of them), and the 16 buffers hung on one branch net slowed the registers behind
   it. The maximum rose to 3.35 ns.
+- F. The pads on the root nets do not distort the group trees.
 
 Result
 ------
@@ -88,5 +94,5 @@ follow its sink counts and not its geometry, together with the 0.55 ns of the ga
 from the placement of its gates and its registers by the flow itself, or gates placed beside their group's early
 branches, has not been tried.
 
-Trials A, B, C and E ran from copies of flow/cts.tcl, and E from a trial stage after it, which are not committed.
+Trials A, B, C, E and F ran from copies of flow/cts.tcl, and E from a trial stage after it, which are not committed.
 D1 to D3 changed only the options of ``clock_tree_synthesis`` in such a copy. No trial was routed.
