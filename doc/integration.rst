@@ -38,11 +38,11 @@ Every edge has three core supply pads, and the core ring on TopMetal1 and TopMet
 pad supply pairs sit on the north and east edges, beside the outputs of the fail-record and result ports.
 
 - The chip's static IR-drop limit is 2% per rail at 1.25 times the larger workload. On the final database of
-  run 24 (``make ir-drop``, runs/ir_and_hold.txt) the recount sweep gives 0.39% on both rails and scan shift 0.19%
+  run 28 (``make ir-drop``, runs/ir_and_hold.txt) the recount sweep gives 0.39% on both rails and scan shift 0.19%
   on each, each rail fed from its six core pads.
 - The drop of the package and the board adds to the chip's own, so the board must budget it on its side.
 - BIST runs all ten macros at once and draws 69.8 mW at the slow corner, against 37.3 mW for the
-  recount sweep (run 24). Its drop on the chip is 0.44% on ``VDD`` and 0.45% on ``VSS`` at 1.25 times, a figure
+  recount sweep (run 28). Its drop on the chip is 0.44% on ``VDD`` and 0.45% on ``VSS`` at 1.25 times, a figure
   for sizing the test head's supply and not a limit.
 
 Bring-up and reset
@@ -219,29 +219,31 @@ several corners loaded write_timing_model gives every view the slow clock-to-out
 sign-off extracts, with the kit's OpenRCX rules and the resistance of each via cut, and its capacitance is scaled
 to 1.12 times nominal at the slow corner and 0.88 times at the fast one, with resistance left nominal.
 
-``make handoff`` wrote every view above from the final database of run 23, which run 24 rebuilt byte for byte
+``make handoff`` wrote every view above from the final database of run 23, which runs 24 and 28 rebuilt byte for byte
 (build/handoff).
 
 Open items
 ----------
 
-The design is not signed off. The README's table of targets and results is the record, and signoff/pending
-holds every miss with its cause. The misses of release 1.0 (run 24, commit 69ca214, flow of 88fbfb5) are:
+The sign-off command passes on the final design (run 28, commit cc9acc0: ``SIGNOFF PASS``), and the README's
+table of targets and results is the record. These items of the specification stay open, the first two in
+signoff/pending with their causes:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - figure
-   * - mutants
-     - 25 or 26 of 30 in sign-off with the extra bench, as one equivalence proof ends in time or not, and at
-       most 25 of 30 by the design's own bench, against 26
    * - allocation step after a list rebuild
-     - 6,293 to 6,761 cycles, against 1,100
+     - 6,291 to 6,759 cycles (``make step-time``, run 28), against 1,100
    * - ranking width
      - one list entry a cycle, where the specification's sizing plans 32
+   * - clock insertion delay
+     - 3.37 ns, inside the specification's 3.5 ns and over the 3.2 ns planned for it
+   * - mutants caught by the design's own bench
+     - 24 or 25 of 30, as one equivalence proof ends in time or not, against the 26 of a release; the sign-off
+       check, which also counts the extra bench, passes
 
-The mutant score is a measure of the testbench. A list rebuild lengthens the analysis of a region with more
-than 256 rows or columns of multi-fail counts, which the test head must allow for in its time-out. The ranking
-width departs from the specification's sizing, while every step without a rebuild stays within 1,100 cycles. The clock
-insertion delay of 3.37 ns is inside the specification's 3.5 ns and over the 3.2 ns planned for it.
+A list rebuild lengthens the analysis of a region with more than 256 rows or columns of multi-fail counts, which
+the test head must allow for in its time-out. The ranking width departs from the specification's sizing, while
+every step without a rebuild stays within 1,100 cycles. The mutant score is a measure of the testbench.

@@ -620,8 +620,8 @@ up. The rebuild takes:
 - the passes that set the maxima, 283 cycles, as after the drain of a row step.
 
 With the repeated pick and the step that follows, such a step takes at most about 7,800 cycles, seven times the
-statement of work's limit. The bench measured 6,293 to 6,761 cycles for the three steps with a rebuild in its
-runs (cases ``full_list``, ``refill_full_lists`` and ``workload``). The miss is open. Besides the ranking of the first
+limit. ``make step-time``, which measures each uncontended step in full, read 6,291 to 6,759 cycles for the three
+steps with a rebuild in its cases (``full_list``, ``refill_full_lists`` and ``workload``, run 28). The miss is open. Besides the ranking of the first
 version, two more ways were judged in the reference model (run 25): lists that hold the best lines with an exact
 histogram of the unlisted counts, which removes the rebuilds for a used-up kind but still needs the full rebuild
 when an unlisted line could rank first, and a rebuild made ahead in the counters' free cycles, which needs a second

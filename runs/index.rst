@@ -358,3 +358,23 @@ um2. Utilization is cells and macros over the core.
      - not run
      - not recorded
      - not run
+   * - make signoff from an empty build folder, lost with its machine during DRC (:doc:`28_clean_signoff`, section Run 27)
+     - d460550
+     - GDS; sign-off ended before DRC and LVS; no figure kept
+     - +0.192 func and bist (sign-off, read from its log)
+     - not recorded
+     - +0.0001 fast (sign-off, read from its log)
+     - 0
+     - not recorded
+     - 904,850
+     - 52.86%
+   * - make signoff from an empty build folder, closure evidence (:doc:`28_clean_signoff`)
+     - cc9acc0
+     - GDS and full sign-off: SIGNOFF PASS (28 passed); own checks pass but make step-time
+     - +0.192 func and bist (sign-off)
+     - 0 (sign-off)
+     - +0.0001 fast (sign-off)
+     - 0
+     - 0 router; sign-off DRC 3 of 3
+     - 904,850
+     - 52.86%

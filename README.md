@@ -7,25 +7,26 @@ rows and spare columns (16 of each) until no codeword has two failing bits left.
 SG13G2: a 100 MHz core, ten single-port SRAM macros and about 33,000 standard cells inside an 84-pad ring, with
 full scan in four staggered groups, clock gating and March BIST on every macro.
 
-**Release 1.0 is commit 69ca214, and it is not signed off.** One `make signoff THREADS=8 SIGNOFF_ARGS=--record`
-from an empty build folder (run 24) built the final design and ran the sign-off command and the project's own
-checks. Setup, hold, clocks, electrical, DRC, LVS, IR drop and the netlist scan flush, BIST and four-state runs
-all pass. Its verdict is `SIGNOFF FAIL` on the mutants check alone, at 25 of 30 against 26, because one
-equivalence proof that run 23 finished in 4.85 s ran out of the command's CPU limit here (a 'tool:' row in
-signoff/pending). Two items of the specification stay open, each in signoff/pending with its figure and cause:
-the allocation step after a list rebuild takes about six times its limit, and the ranking passes its lists at one
-entry a cycle where the specification's sizing plans 32. The design's own bench catches at most 25 of 30
-mutants, one short of what a release needs, so `signoff run --release` would fail and was not run. Run 22, a clean
-build of commit ed910a1 before the read-data change, gave SIGNOFF PASS but failed the netlist scan flush.
+**At commit cc9acc0 the sign-off command gives `SIGNOFF PASS`, and the design still misses one limit of the
+specification.** One `make signoff THREADS=8 SIGNOFF_ARGS=--record` from an empty build folder (run 28) built the
+final design and ran the sign-off command and the project's own checks. Setup, hold, clocks, electrical, DRC,
+LVS, IR drop, mutants and the netlist scan flush, BIST and four-state runs all pass. `make signoff` itself fails,
+on `make step-time` alone: the allocation step after a list rebuild takes 6,291 to 6,759 cycles against 1,100, a
+miss that three attempts have not removed. Two more departures stay open: the ranking passes its lists at one
+entry a cycle where the specification's sizing plans 32, and the clock insertion delay reaches 3.37 ns, inside the
+specification's 3.5 ns but over the 3.2 ns planned, after six tree trials (run 26). Each of the three stands in
+signoff/pending or under Open items with its figure and cause. The design's own bench catches 24 or 25 of 30
+mutants, one or two short of what a release needs, so `signoff run --release` would fail and was not run. Release
+1.0 (commit 69ca214, run 24) built the same final database and failed sign-off on mutants alone.
 
 <img src="runs/layout.png" alt="routed layout" width="360">
 
 ## Targets and results
 
-Every figure comes from run 24 (runs/24_release.rst) unless its row says otherwise: the flow, `signoff run
+Every figure comes from run 28 (runs/28_clean_signoff.rst) unless its row says otherwise: the flow, `signoff run
 signoff/windowpane_ra.toml -j 8 --record` and the project's own checks, all from one `make signoff` at
-`THREADS=8` whose flow ran at commit 88fbfb5 and whose checks read 69ca214, which changes no flow input. Run 23
-(runs/23_release.rst) built the same final database byte for byte, and the rows that say so come from it.
+`THREADS=8` in a clean clone of commit cc9acc0 with build/ empty. Its final database is byte for byte that of
+runs 23 and 24, so the pinout and hand-off views made from run 23's database stand for it.
 
 | target (slow corner 1.08 V, 125 C, 5% OCV) | limit | measured | source |
 |---|---|---|---|
@@ -35,12 +36,12 @@ signoff/windowpane_ra.toml -j 8 --record` and the project's own checks, all from
 | slew, capacitance and fanout | the kit's limits | met (37 of 37 items) | sign-off electrical |
 | parasitics and routing | every net extracted and connected | met: parasitics 3 of 3, routing 4 of 4 | sign-off parasitics and routing |
 | clock slew at the typical corner, skew at the port registers | 150 ps; 3% of the period with macros, or 500 ps | met: clocks 29 of 29 in every mode | sign-off clocks |
-| clock insertion delay | < 3.5 ns (3.2 ns planned) | 1.88 to 3.37 ns slow, 0.82 to 1.68 ns fast; the 3.37 ns is over the planned 3.2 ns, at the gated clock of `u_columns.g_max[1]` (run 22: 2.99 ns) | scripts/check_insertion_delay.py |
+| clock insertion delay | < 3.5 ns (3.2 ns planned) | 1.88 to 3.37 ns slow, 0.82 to 1.68 ns fast; the 3.37 ns is over the planned 3.2 ns, at the gated clock of `u_columns.g_max[1]` (run 22: 2.99 ns; six tree trials of run 26 found nothing better) | scripts/check_insertion_delay.py |
 | skew at the port registers, own figure | 0.5 ns | `func` 0.452 ns slow, 0.230 ns fast (45 port registers) | scripts/check_port_skew.py |
 | hold buffers | < 8% of cell area | 3.26% (1,813 cells, 29,486 um2) | scripts/layout_figures.tcl |
 | fail-record throughput | <= 2.0 cycles per record | 2.000 | bench `+test=workload` |
-| allocation step, not contended | <= 1,100 cycles | column steps 1,070, row steps 336; a step after a list rebuild 6,293 to 6,761 (miss) | bench; rebuild figure from the bench of f19da3b |
-| ingress latency, pad register to table write | <= 6 cycles | 6 edges for all 721 table writes | `make ingress-latency`, CI of 88fbfb5 |
+| allocation step, not contended | <= 1,100 cycles | column steps 1,070, row steps 336; a step after a list rebuild 6,291 to 6,759 (miss) | bench; `make step-time` in run 28 for the rebuild figure |
+| ingress latency, pad register to table write | <= 6 cycles | 6 edges for all 721 table writes | `make ingress-latency`, CI of cc9acc0 |
 | cells | about 31,000 | 31,666 logic cells, 33,597 after synthesis with buffers and ties, 8,042 flip-flops | sign-off size check |
 | utilization, routed | 52% within one point | 52.86% (904,850 um2 of cells, 1,735,332 um2 of macros, core 2,236 by 2,234 um) | scripts/check_utilization.py |
 | die | 2,976 um square (8.80 to 8.86 mm2) | 2,976 um square, 8,856,576 um2 | sign-off goals (4 of 4) |
@@ -51,9 +52,9 @@ signoff/windowpane_ra.toml -j 8 --record` and the project's own checks, all from
 | no unknown control output after reset (Icarus, four states) | none | none in 3,261 checks | scripts/xcheck.py on the final netlist |
 | bench on the synthesized and final netlists | passes | passes, 24 of 24 runs | sign-off gatesim |
 | coverage of the RTL | 90% of lines and of branches | passes: 99.5% of lines and 99.2% of branches by the design's own bench | sign-off coverage |
-| mutants | 26 of 30, and 14 of 20 in control logic | 25 of 30 (miss), 1 proved equivalent; 26 of 30 in run 23, where mutant 2 was proved equivalent; control 19 of 20 passes | sign-off mutants |
-| DRC and LVS of the final GDS | no marker; every pin on its net | met: DRC 3 of 3, every deck to its end with density, in 4,457 s (1,016 markers inside the pad cells' black boxes, where a bond pad meets its I/O cell, not counted by the check); LVS 27 of 27 | sign-off drc and lvs |
-| full sign-off | SIGNOFF PASS | not signed off: `SIGNOFF FAIL windowpane_ra (not signed off): 28 passed; failed: mutants` | sign-off |
+| mutants | 26 of 30, and 14 of 20 in control logic | met: 26 of 30 (86.7%, 85% needed) with the extra bench, mutant 2's proof undecided; control 19 of 20. The design's own bench alone catches 24 of 30 (80.0%), under a release's bar | sign-off mutants |
+| DRC and LVS of the final GDS | no marker; every pin on its net | met: DRC 3 of 3, every deck to its end with density, in 8,239 s (1,016 markers inside the pad cells' black boxes, where a bond pad meets its I/O cell, not counted by the check); LVS 27 of 27 | sign-off drc and lvs |
+| full sign-off | SIGNOFF PASS | met: `SIGNOFF PASS windowpane_ra: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record` (the clone of the run has no locked copy beside it; `signoff lock` in the main checkout: `LOCK PASS`) | sign-off |
 
 ## Tools
 
@@ -156,7 +157,8 @@ waiting entry of the column pass's queue in over 17,000 pushes, and no row list 
 In test mode every macro reads zeros, so no line is listed, no update is queued and these arguments still hold.
 The own bench therefore stays at 25 of 30 when mutant 2 is proved equivalent and 24 when its proof is undecided,
 because the one survivor with an effect shows only at a macro's pins, which that bench may not watch. With the
-extra bench the check read 27 of 30 in a run that proved mutant 2 equivalent, and would read 26 where it is not.
+extra bench the check reads 27 of 30 when mutant 2 is proved equivalent (run 27, lost before it ended) and 26
+when its proof is undecided (run 28), against the 26 that the check needs.
 
 Since commit 9da698e the read data registers of the SRAMs take zeros in test mode, so the bench's test_modes run
 checks the port rules of capture mode (records taken in their slots after the clear pass, `fr_ready` low after a
@@ -167,39 +169,36 @@ The RTL is frozen at commit f19da3b (the specification, section RTL freeze). Fro
 reason from a report, a review finding or a failing test. The read-data change of 9da698e has the netlist scan
 flush miss of runs 17 to 22 as its reason.
 
-What was run for release 1.0 (run 24):
+What was run for the present state (run 28, commit cc9acc0):
 
-- `make signoff THREADS=8 SIGNOFF_ARGS=--record` in a new worktree of commit 88fbfb5 with build/ empty. Before
-  its sign-off step began, the worktree moved to commit 69ca214, which changes no file that the flow reads (only
-  signoff/pending, documents and runs/), so the command and the project's own checks read 69ca214. It ran
-  `signoff run signoff/windowpane_ra.toml -j 8 --record` (the bench in gate simulation on the synthesized and
-  final netlists included) beside `make layout-checks`, `make ir-drop`, `make scan-flush`, `make bist-netlist`
-  and `make xcheck` with `NETLIST_DB=build/flow/6_final.odb IR_SPEF=build/flow/6_final.spef`. runs/signoff.csv
-  holds its figures.
-- On run 23's final database, which run 24 rebuilt byte for byte: each own check's `-bad` target, which must fail and
-  did, and `make pinout`, `make pinout-bad`, `make layout-picture`, `make picture` and `make handoff`.
-- CI (`.ci/run` with an empty HOME in clean clones): `ci: 6 passed, 0 failed` at commit 88fbfb5 in 10 minutes and
-  at commit 1ecd7fd in 11 minutes. Both mutants checks read 25 of 30, with mutant 2's equivalence proof undecided
-  at the command's 20 s CPU limit as in run 24, while run 23's sign-off proved it. They stood open on the pending
-  row of each commit.
+- `make signoff THREADS=8 SIGNOFF_ARGS=--record` in a clean clone of commit cc9acc0 with build/ empty. It built the
+  flow to GDS and ran `signoff run signoff/windowpane_ra.toml -j 8 --record` (the bench in gate simulation on the
+  synthesized and final netlists included) beside `make layout-checks`, `make step-time`, `make ir-drop`, `make
+  scan-flush`, `make bist-netlist` and `make xcheck` with `NETLIST_DB=build/flow/6_final.odb
+  IR_SPEF=build/flow/6_final.spef`. runs/signoff.csv and runs/ir_and_hold.txt hold its figures.
+- On run 23's final database, which runs 24 and 28 rebuilt byte for byte: each own check's `-bad` target, which must
+  fail and did, and `make pinout`, `make pinout-bad`, `make layout-picture`, `make picture` and `make handoff`.
+- `make layout-picture` on run 28's GDS, which drew runs/layout.png byte for byte as before.
+- CI (`.ci/run` with an empty HOME in a clean clone of cc9acc0, `THREADS=4`): `ci: 6 passed, 0 failed` in about 14
+  minutes, beside run 28's flow. Its mutants check passed with mutant 2's equivalence proof undecided.
 
 ## Open items
 
-The design is not signed off. The first three items stand in signoff/pending with their figures and causes.
+The sign-off command passes, and these items of the specification stay open. The first two stand in
+signoff/pending with their figures and causes.
 
-- The allocation step after a list rebuild takes 6,293 to 6,761 cycles against 1,100. A rebuild reads every
-  counter word twice, and happens only when a list is incomplete and runs out of candidates. Keeping the lists
-  exact without a rebuild needs a change of the ranking's architecture, which has not been made.
+- The allocation step after a list rebuild takes 6,291 to 6,759 cycles against 1,100 (`make step-time`, run 28).
+  A rebuild reads every row counter word twice, and happens only when a list is incomplete and runs out of
+  candidates. Three attempts have missed: the ranking by held maxima (design review S2), which removed the refill
+  pass but not the rebuild, and two more ways judged in the reference model (run 25), lists of the best lines with
+  an exact histogram and a rebuild made ahead in the counters' free cycles.
 - The ranking passes its lists one entry a cycle where the specification's sizing plans 32.
-- Mutants: the sign-off check reads 26 of 30 when mutant 2's equivalence proof ends within the command's 20 s
-  CPU limit (runs 22 and 23) and 25 of 30 when it does not (run 24 and the CI run of 88fbfb5), against 26. The
-  same mutant of the same design gets both verdicts, and the command's help speaks of about a minute, so it stands
-  in signoff/pending as a 'tool:' row. No own check stands in for it, because a mutation proof of the project's
-  own would repeat the command's check. The design's own bench catches 25 of 30 at best, one short of a
-  release: three of its four survivors change nothing, the fourth changes only the row list macro's reads
-  (Mutant survivors above), and no pin shows group 2's clock root. With the row list rule in the extra bench the
-  check passes either way (27 of 30 in build/signoff_mut, at commit 99d1a82), so the 'tool:' row no longer fails
-  outside a release.
 - The clock insertion delay reaches 3.37 ns at the gated clock of `u_columns.g_max[1]`, under the specification's
-  3.5 ns but over the 3.2 ns planned for it (2.99 ns in run 22, before the read-data change).
+  3.5 ns but over the 3.2 ns planned for it (2.99 ns in run 22, before the read-data change). Six tree trials on
+  the release's placement (run 26) lowered none of it. The cause is the topology of group 0's tree, whose branch
+  points follow its sink counts and not its geometry, together with the 0.55 ns of the gated trees.
+- The design's own bench catches 25 of 30 mutants when mutant 2 is proved equivalent and 24 when its proof is
+  undecided, against the 26 that a release needs. Three of its four survivors change nothing, the fourth changes
+  only the row list macro's reads (Mutant survivors above), and no pin shows group 2's clock root. The sign-off
+  check, which counts the extra bench, passes: 26 of 30 in run 28.
 - The bench's test_modes run pulses `rst_n` in capture, which the specification's scan procedure does not use.
