@@ -6,7 +6,9 @@ through it: area and pad counts against the floorplan, timing budgets across bou
 clock, reset and power plans, and the design's own hazards. A second review of the plan added cases S1 to S3,
 and a review of the ranking by 17 maxima that fixes S2 added cases S2.1 to S2.10. A review of the balanced
 scan groups of the section Scan, which moved the column maxima control from group 2 to group 0, added cases G1
-to G7. It worked from the statement of work and the specification alone, before the RTL changed.
+to G7. It worked from the statement of work and the specification alone, before the RTL changed. A review of
+the whole-step register of the section ECO 1, made from the statement of work and the specification before the
+patch was written, added cases E1 to E16.
 Each row gives the failing case, its severity, the fix, and the test or run that covers it. Bench runs are
 named by their ``+test`` argument. The state of every covering test is in the README's results table.
 
@@ -253,3 +255,83 @@ named by their ``+test`` argument. The state of every covering test is in the RE
      - low
      - The section Scan gives both, with the measured lengths.
      - none; document
+   * - E1
+     - Step boundaries without a rebuild. A column step from its pick in cycle 2 to its step-end state in cycle 1,089 and its word in cycle 1,090 counts 1,087 cycles in ``whole_count``, and 1,087 + 2 = 1,089 equals the cycle field. A row step gives 363 the same way. No fault.
+     - none
+     - None needed.
+     - WHOLE_STEP checks of the bench runs ``steps`` and ``workload``
+   * - E2
+     - Step boundaries with a rebuild. The shortest rebuild (3,072 + 6 + 3,072 + 1 + 283 = 6,434 cycles) and a column step of 1,089 cycles count 7,524, the cycle field plus the rebuild. No fault.
+     - none
+     - None needed.
+     - WHOLE_STEP checks of ``full_list`` and ``review``
+   * - E3
+     - First step of a region. The pick-state term counts the first pick cycle P, so the step from P to the word after its step-end state E counts E - P + 2. No fault.
+     - none
+     - None needed.
+     - WHOLE_STEP checks of every run with steps
+   * - E4
+     - The plan described a first step with a rebuild, which cannot occur. At the first pick every spare is left and an incomplete list holds 256 lines with a multi-fail count of 1 or more, so the pick finds a candidate.
+     - low
+     - The section ECO 1 says so, and gives the register as the only place where a step with a rebuild is seen whole.
+     - none; document
+   * - E5
+     - A rebuild that ends in the verdict. 300 rows each with one codeword-0 entry at bits 5 and 6: column (0,5) is committed, the next pick finds nothing, and a rebuild of at least 6,434 cycles runs before a repairable verdict. No step-end word follows it, so the plan's register read about 1,089.
+     - medium
+     - In the verdict state the maximum also loads when ``whole_open`` and ``rebuilt`` are set, and the span from the last step-end word to the verdict word counts as a step.
+     - WHOLE_STEP check of the bench case for this region
+   * - E6
+     - Chip reset in mid-step, then a read of 0x0F. The register is reset asynchronously, and the earliest read lands in the clear pass about 32 core cycles later. No fault.
+     - none
+     - None needed.
+     - ``reset_chip``
+   * - E7
+     - Soft reset in mid-step, then a read. The register is held in reset for four cycles and reads zero at the earliest later read. No fault.
+     - none
+     - None needed.
+     - ``reset_soft``
+   * - E8
+     - Region start while the register holds 1,089. The record is decoded one edge after the transfer, so the clear lands two or three edges after the pins, and a read in between returns the old value. The plan said zero from the cycle after the start.
+     - low
+     - The register is cleared by ``ev_start`` at the same edge as the region counters, and the interface row says that an earlier read returns the old value.
+     - WHOLE_STEP read after a region start in the bench
+   * - E9
+     - A read in the cycle in which a step ends gets the old or the new value, never a mix, because the holding register loads 16 bits at one edge. No fault.
+     - none
+     - None needed.
+     - none; the order is free
+   * - E10
+     - Width. A column over 4,096 codewords with two failing bits each gives a contended step of about 8,500 cycles, so 8,191 is reachable, and the plan contradicted itself on the width.
+     - low
+     - Kept at 13 bits, saturating at 8,191, where every bit and the saturation are reachable. A wider count would leave its top bit and its saturation unreachable. The section ECO 1 says how the test head reads 8,191.
+     - WHOLE_STEP saturation case of the bench
+   * - E11
+     - Timing. The plan formed the step length as ``whole_count + 2`` ahead of the compare, about 20 to 25 levels with the saturation.
+     - low
+     - ``whole_count`` restarts at 2, so it holds the length itself and the adder is gone.
+     - slack of the ECO's sign-off run
+   * - E12
+     - Hold in shift on the new links, which join flip-flops of group 2 on one scan clock edge. No fault.
+     - none
+     - None needed.
+     - hold in shift at both corners in the ECO's sign-off run
+   * - E13
+     - Chain shares with 8,069 flip-flops: limits 1,937 to 2,097, chains of 2,068, 1,954, 2,050 and 1,997. No fault.
+     - none
+     - None needed.
+     - the chain check on the ECO database
+   * - E14
+     - The cell estimate left out the adder, and the section did not name the new output of ``wp_analysis``.
+     - low
+     - The adder is gone (E11), and the section names ``stat_whole_step[12:0]``.
+     - none; document
+   * - E15
+     - Table-overflow region, a first pick that finds nothing, BIST and clear passes leave the register as the section states. No fault.
+     - none
+     - None needed.
+     - ``records``, ``bist_pass``
+   * - E16
+     - The kept items left out the power grid and the scan chain order, so a change to either would pass the frozen check.
+     - low
+     - The frozen table keeps the wires and vias of the TopMetal layers. No item of the command holds chain order, so the netlist scan flush and the chain check of the ECO database stand for it.
+     - the ECO's sign-off run, the scan flush and chain check of its database

@@ -246,6 +246,17 @@ saturate at 65,535 and are cleared when a region start is accepted.
      - ``SCRATCH``
      - read, write
      - free for the test head
+   * - 0x0F
+     - ``WHOLE_STEP``
+     - read
+     - [12:0] the longest step of the current or last region measured whole, list rebuild and held cycles included, saturating at 8,191; [15:13] zero. Release 1.1 and earlier read zero here
+
+A whole step runs from the cycle after the previous step-end word, or from the first pick of the region for its
+first step, to the cycle of its own step-end word, both included. A list rebuild after which no spare is
+committed ends at the verdict word, and that span counts as a step. ``WHOLE_STEP`` takes a new value in the
+cycle of the word that ends a step longer than the value held, so it is at least the step cycles of every
+step-end word of the region, and equal to that field for the longest step when no step of the region had a
+rebuild or a field at 2,047.
 
 ``BIST_FAULT`` and ``SCRATCH`` are reset by a chip reset and by a soft reset. ``BAD_RECORDS`` counts bad records
 in every state in which records are taken.
@@ -288,3 +299,11 @@ Colliding requests
      - ignored
    * - SPI write and read of the same register, in successive frames
      - the read returns the written value
+   * - ``WHOLE_STEP`` read in the core cycle in which a step-end word is sent
+     - the read returns the value before or after that step, never a mix of the two, since the 16 bits are loaded into the read holding register in one cycle
+   * - chip reset or soft reset in mid-step
+     - the step never ends and ``WHOLE_STEP`` reads zero from the reset on; the next region starts from zero
+   * - region start accepted while ``WHOLE_STEP`` holds a value
+     - the register is cleared at the same edge as ``RECORDS`` and the other counters, and reads zero until the first step-end word of the new region; a read whose request reaches the core before that edge returns the old value
+   * - ``WHOLE_STEP`` read in the first core cycle after a reset ends
+     - zero

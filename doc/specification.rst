@@ -1163,3 +1163,127 @@ its commit names that reason. These changes followed:
   to 26% of the section Scan), led to the column maxima control on group 0 (release 1.1).
 
 The RTL of release 1.1 is the one now frozen.
+
+ECO 1: whole-step register
+--------------------------
+
+Release 1.2 is release 1.1 with one functional change, made on the routed database of release 1.1. The test
+head budgets each region's analysis time from the register port. ``LAST_STEP``, ``MAX_STEP`` and the cycle field
+of the step-end word leave out the list rebuild, which is the part of a step that misses the 1,100 cycles of the
+section Step time, so we add a read-only register ``WHOLE_STEP`` at address 0x0F. The RTL and flow of release 1.1
+stay as they are and still build its database. The change is a patch to a copy of the RTL and an ECO script on
+that database.
+
+Function
+~~~~~~~~
+
+A whole step starts in the cycle after the previous step-end word. The first step of a region starts in the
+cycle of its first pick, which follows the list build and the ranking passes after it. The step ends in the cycle
+of its own step-end word, and both ends are counted. A rebuild made by the step's pick is counted, and so are
+the cycles in which the sweep is held by a full queue. A rebuild after which no spare is committed ends in the
+verdict, and the span from the previous step-end word to the verdict word then counts as a step as well, since
+the test head waits through it.
+
+``WHOLE_STEP`` holds the longest whole step of the steps that have ended since the last accepted region start:
+
+- It is cleared when a region start is accepted, at the same edge as the region counters, and reads zero until
+  the first step-end word of the region.
+- It takes a new value in the cycle of the step-end word (or of the verdict word that ends a rebuild), when that
+  step is longer than the value held.
+- Contended steps count. The test head budgets the analysis time, which a held sweep lengthens, and bit 13 of
+  each step-end word still tells which steps were held.
+- Bits [12:0] hold the count, which saturates at 8,191. Bits [15:13] read zero.
+- It is reset by a chip reset and by a soft reset, and reads zero while the core domain is in reset. A step that
+  a reset cuts short never ends and leaves no value.
+- A table-overflow region and a region whose first pick finds nothing have no step and no rebuild, and read
+  zero.
+- A BIST run and the clear passes leave it unchanged.
+
+For a step without a rebuild the whole step equals the cycle field of its step-end word, as long as that field is
+below its saturation at 2,047. The first step of a region never has a rebuild, because its pick finds a candidate
+in any list that holds 256 lines with all spares left, and the pins do not show where it starts, so its length is
+the cycle field too. For a step with a rebuild the register is the only place where the whole length is given.
+
+The width follows from the longest steps. An uncontended step takes at most about 7,800 cycles (section Step
+time), and every rebuild takes at least 6,434 cycles, so every step with a rebuild sets bit 12 (6,759 cycles in
+the bench run ``review``). A contended step can pass 8,191 cycles and then reads 8,191. A column spare over a
+column with 4,096 multi-fail codewords, which the table holds because the 4,096 codewords of one codeword index
+fill every set exactly four times, sends 4,096 row updates and 4,096 column updates to the two counter pairs, each
+of which makes one read-modify-write every two cycles, so its step takes about 8,500 cycles. With 13 bits every
+bit and the saturation are reached by some region. A wider count would reach at most about 15,200 cycles, a step
+with that recount and a rebuild, and leave its top bit and its saturation unreachable. The test head reads 8,191
+as 8,191 cycles or more.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The counter and the maximum sit in the sequencer, which knows the step boundaries, and the register file reads
+the maximum. Both units are clocked from group 2.
+
+- ``whole_open`` is set in the first pick state after the count sweep, and cleared in the count sweep and the
+  verdict state.
+- ``whole_count[12:0]`` is set to 2 in the count sweep and in the step-end state, for the step-end state and
+  the word's cycle, which the cycle field counts the same way. In any other cycle it counts up by one when the
+  state is the pick state or ``whole_open`` is set, and the cycle is not the one after a step-end state
+  (``step_skip``), unless it holds 8,191. In the step-end state it holds the step's length.
+- ``whole_max[12:0]`` loads ``whole_count`` when it is larger, in the step-end state, and in the verdict state
+  when ``whole_open`` is set and a rebuild has run since the last step-end word (``rebuilt``). It is cleared by
+  ``ev_start``, the accepted region start that clears the region counters.
+- The register file's read multiplexer gives ``{3'b000, whole_max}`` at address 0x0F, where release 1.1 gave zero.
+
+The new registers load through enable multiplexers, not clock gates, so that their clock pins can join leaf nets
+of the group 2 tree without a new branch.
+
+Cones that change:
+
+- new registers ``u_core.u_analysis.u_seq.whole_open``, ``whole_count[12:0]`` and ``whole_max[12:0]``, 27
+  flip-flops, whose cones read the sequencer's state, ``step_skip``, ``rebuilt`` and ``ev_start``;
+- ``u_core.u_regs.spi_read_data[12:0]``, whose read multiplexer gains address 0x0F. Bits [15:13] read zero at
+  0x0F in both releases, so their cones keep their function.
+
+No other register changes its next state. The sequencer's state register, ``step_skip``, ``rebuilt`` and the
+region start gain loads and no logic. ``wp_analysis`` gains the output ``stat_whole_step[12:0]`` to the register
+file.
+
+Expected cells. The 27 scan flip-flops; about 130 logic cells for the incrementer, the saturation, the compare
+and the load multiplexers; the read multiplexer of ``spi_read_data[12:0]`` synthesized again, about 200 cells,
+in place of the old one, about 200 cells that become dead and are removed; and a few hold buffers on the new
+scan links. About 400 cells are added, 200 removed, and 600 nets routed again.
+
+Scan. The new flip-flops are on group 2 and join chain 2 where they sit, between two chain-2 flip-flops. Chain 2
+goes from 2,023 to 2,050 of 8,069 flip-flops, 25.4%. The floor and ceiling become 1,937 and 2,097, so chain 0
+(2,068) is 29 below the ceiling and chain 1 (1,954) 17 above the floor.
+
+Clocks. Each new flip-flop takes a leaf net of the ungated group 2 tree near it, from a leaf buffer that drives
+fewer than eight sinks, so that the fanout limit of eight holds and the tree is not built again. Those leaves
+already drive sequencer and register-file flip-flops, so the new registers' arrival lies within the spread of
+their neighbours.
+
+Timing of the new paths. All new paths start and end on group 2 in the core domain. The longest are the
+incrementer with its saturation into ``whole_count`` (about 15 levels), the 13-bit compare into the load
+multiplexers of ``whole_max`` (about 15 levels with the state decode), and the read path from ``whole_max`` through the read
+multiplexer to ``spi_read_data``, which is as long as that of the other registers. Each is far below the 10 ns
+period at the slow corner. In shift, each new link joins two flip-flops of group 2, which take the same scan
+clock, so hold is that of the other links of chain 2, with hold buffers where the wire is short.
+
+Kept from release 1.1. The ECO's sign-off configuration holds the start database to the outline, the ports, the
+pins and their order (the pads and the pinout do not change), the placement of every cell that the ECO neither
+adds nor removes, the clock tree, whose cells, places and sinks stay those of release 1.1 apart from the new
+sinks, and the wires and vias of the power grid's TopMetal layers. Logic and netlist are not kept, because the
+function changes. No item of the configuration holds the scan chain order, so the netlist scan flush and the
+chain check of the ECO database stand for it.
+
+Setup margin. Release 1.1 met setup by 0.0125 ns in ``func`` and ``bist`` at the slow corner, where release 1.0
+had 0.192 ns. Its worst path runs from ``u_core.u_analysis.cols_left[3]`` through the compare ``multi >
+cols_left`` of the count update to ``order_word[5]``, 30 levels and 9.04 ns of data. Three things cost it: a hold
+delay cell (``hold18848``, 0.67 ns) on a segment that it shares with the other worst paths, weak drivers (a
+``buf_1`` with eight loads and a 0.58 ns edge, a ``nand2_1`` with 74 fF and a 0.70 ns edge), and a launch from
+the group 2 tree 0.33 ns later than the capture on group 1. Seven endpoints were under 0.1 ns, all on this cone
+(``order_word[4:7]``, the second build pass's ``group[2]``) or at the write enable of table bank 2.
+
+The ECO's timing rounds fix these where they arise. A delay cell on any setup path under 0.15 ns is taken out,
+and hold repair then puts its delay on the short branch, which it may do only where setup keeps 0.1 ns. Setup
+repair sizes the weak drivers and runs with a margin of 0.15 ns, 50 ps above the ECO's target of 0.1 ns, since
+the changed nets are timed on placement estimates until the next extraction. The rounds stop when the extraction
+of the last round's routes gives 0.1 ns of setup and no hold, slew or capacitance miss. Every start cell that the
+rounds remove or move is named in the frozen table, and cells that they add take the prefix ``eco1_``.
