@@ -261,7 +261,7 @@ named by their ``+test`` argument. The state of every covering test is in the RE
      - None needed.
      - WHOLE_STEP checks of the bench runs ``steps`` and ``workload``
    * - E2
-     - Step boundaries with a rebuild. The shortest rebuild (3,072 + 6 + 3,072 + 1 + 283 = 6,434 cycles) and a column step of 1,089 cycles count 7,524, the cycle field plus the rebuild. No fault.
+     - Step boundaries with a rebuild. A rebuild and a column step of 1,089 cycles count the cycle field plus the rebuild. No fault. The case's figure of 6,434 cycles for the shortest rebuild does not hold for every rebuild: the bench measures 6,178 cycles for a rebuild that ends in the verdict. Bit 12 is set either way.
      - none
      - None needed.
      - WHOLE_STEP checks of ``full_list`` and ``review``
@@ -276,10 +276,10 @@ named by their ``+test`` argument. The state of every covering test is in the RE
      - The section ECO 1 says so, and gives the register as the only place where a step with a rebuild is seen whole.
      - none; document
    * - E5
-     - A rebuild that ends in the verdict. 300 rows each with one codeword-0 entry at bits 5 and 6: column (0,5) is committed, the next pick finds nothing, and a rebuild of at least 6,434 cycles runs before a repairable verdict. No step-end word follows it, so the plan's register read about 1,089.
+     - A rebuild that ends in the verdict. 300 rows each with one codeword-0 entry at bits 5 and 6: column (0,5) is committed, the next pick finds nothing, and a rebuild of over 6,000 cycles runs before a repairable verdict. No step-end word follows it, so the plan's register read about 1,089.
      - medium
      - In the verdict state the maximum also loads when ``whole_open`` and ``rebuilt`` are set, and the span from the last step-end word to the verdict word counts as a step.
-     - WHOLE_STEP check of the bench case for this region
+     - WHOLE_STEP check of ``full_list`` (case ``r1_shorted_pair``, the same pattern on 1,024 rows) and ``review`` (case ``r9_shared_columns``); a model test runs the 300-row region
    * - E6
      - Chip reset in mid-step, then a read of 0x0F. The register is reset asynchronously, and the earliest read lands in the clear pass about 32 core cycles later. No fault.
      - none
@@ -304,7 +304,7 @@ named by their ``+test`` argument. The state of every covering test is in the RE
      - Width. A column over 4,096 codewords with two failing bits each gives a contended step of about 8,500 cycles, so 8,191 is reachable, and the plan contradicted itself on the width.
      - low
      - Kept at 13 bits, saturating at 8,191, where every bit and the saturation are reachable. A wider count would leave its top bit and its saturation unreachable. The section ECO 1 says how the test head reads 8,191.
-     - WHOLE_STEP saturation case of the bench
+     - ``full_list`` (case ``full_codeword_index``, 4,096 rows, reads 8,191)
    * - E11
      - Timing. The plan formed the step length as ``whole_count + 2`` ahead of the compare, about 20 to 25 levels with the saturation.
      - low

@@ -1205,8 +1205,9 @@ in any list that holds 256 lines with all spares left, and the pins do not show 
 the cycle field too. For a step with a rebuild the register is the only place where the whole length is given.
 
 The width follows from the longest steps. An uncontended step takes at most about 7,800 cycles (section Step
-time), and every rebuild takes at least 6,434 cycles, so every step with a rebuild sets bit 12 (6,759 cycles in
-the bench run ``review``). A contended step can pass 8,191 cycles and then reads 8,191. A column spare over a
+time), and every rebuild reads the 1,024 row counter words in two passes of at least 3,072 cycles each, so every
+step with a rebuild sets bit 12 (6,759 cycles in the bench run ``review``, 6,178 for a rebuild that ends in the
+verdict). A contended step can pass 8,191 cycles and then reads 8,191. A column spare over a
 column with 4,096 multi-fail codewords, which the table holds because the 4,096 codewords of one codeword index
 fill every set exactly four times, sends 4,096 row updates and 4,096 column updates to the two counter pairs, each
 of which makes one read-modify-write every two cycles, so its step takes about 8,500 cycles. With 13 bits every
@@ -1237,7 +1238,8 @@ of the group 2 tree without a new branch.
 Cones that change:
 
 - new registers ``u_core.u_analysis.u_seq.whole_open``, ``whole_count[12:0]`` and ``whole_max[12:0]``, 27
-  flip-flops, whose cones read the sequencer's state, ``step_skip``, ``rebuilt`` and ``ev_start``;
+  flip-flops, whose cones read the sequencer's state, ``step_skip``, ``rebuilt`` and ``ev_start``. Synthesis
+  names the maximum's flip-flops ``u_core.stat_whole_step[12:0]``, after the wire that they drive;
 - ``u_core.u_regs.spi_read_data[12:0]``, whose read multiplexer gains address 0x0F. Bits [15:13] read zero at
   0x0F in both releases, so their cones keep their function.
 
@@ -1254,10 +1256,14 @@ Scan. The new flip-flops are on group 2 and join chain 2 where they sit, between
 goes from 2,023 to 2,050 of 8,069 flip-flops, 25.4%. The floor and ceiling become 1,937 and 2,097, so chain 0
 (2,068) is 29 below the ceiling and chain 1 (1,954) 17 above the floor.
 
-Clocks. Each new flip-flop takes a leaf net of the ungated group 2 tree near it, from a leaf buffer that drives
-fewer than eight sinks, so that the fanout limit of eight holds and the tree is not built again. Those leaves
-already drive sequencer and register-file flip-flops, so the new registers' arrival lies within the spread of
-their neighbours.
+Clocks. The ungated group 2 leaves near the new registers, south of the column list macro, have 17 free sinks
+under the fanout limit of eight, for 27 flip-flops. The new flip-flops are therefore split by position into
+groups of at most seven, and each group hangs from a new leaf buffer of the tree's own kind (``sg13g2_buf_8``,
+named ``eco1_clock_*``), whose input takes a free sink of the nearest leaf with no macro in between. The tree is
+not built again, and its cells and places stay those of release 1.1. The new registers see one buffer more than
+their neighbours, about 0.15 ns later, which delays only their own launches and adds hold margin to nothing that
+the timing rounds do not repair. A first trial that joined each flip-flop to the nearest leaf with room picked
+leaves across the column list macro, whose routes kept shorts to its Metal4 supply pins.
 
 Timing of the new paths. All new paths start and end on group 2 in the core domain. The longest are the
 incrementer with its saturation into ``whole_count`` (about 15 levels), the 13-bit compare into the load
