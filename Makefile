@@ -266,24 +266,152 @@ ci-flow: $(BUILD)/4_1_global.odb
 	openroad -python -exit scripts/check_floorplan.py $<
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(BUILD)/early
 
+# ECO 1: WHOLE-STEP REGISTER (RELEASE 1.2)
+# The RTL and test patches of eco/eco1 are applied to a copy of the sources, which is synthesized with the flow's
+# own script. The ECO then works on the routed database of release 1.1: the changed registers' cones are copied in
+# from the new netlist and placed among locked cells, the new flip-flops join the clock tree's leaves and chain 2,
+# the changed nets are routed again, and timing is repaired on the extraction in rounds, as in the flow's own ECO.
+ECO1 := build/eco1
+ECO1_SRC := $(ECO1)/src
+ECO1_CONFIG := signoff/windowpane_ra_eco1.toml
+ECO1_ROUNDS ?= 4
+ECO1_CHANGED := ^u_core\.spi_read_data\[([0-9]|1[0-2])\]
+ECO1_RTL = $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
+ECO1_SOURCES = $(shell find rtl tb model tests -type f -not -name '*.pyc' | sort) design.json
+
+.PHONY: eco1-src eco1 eco1-finish
+eco1-src: $(ECO1)/design.json
+eco1: $(ECO1)/6_final.odb
+eco1-finish: $(ECO1)/6_final.gds
+
+$(ECO1)/src.inputs: FORCE
+	@$(STAMP) $@ $(ECO1_SOURCES) eco/eco1/rtl.patch eco/eco1/test.patch
+
+# The sign-off configuration of the ECO reads this design file, which names the patched copies.
+$(ECO1)/design.json: $(ECO1)/src.inputs
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r rtl tb model tests $(ECO1_SRC)/
+	patch -d $(ECO1_SRC) -p1 -s --no-backup-if-mismatch < eco/eco1/rtl.patch
+	patch -d $(ECO1_SRC) -p1 -s --no-backup-if-mismatch < eco/eco1/test.patch
+	python3 -c 'import json, sys; design = json.load(open("design.json")); src = sys.argv[1]; \
+	    design["files"] = [src + "/" + name for name in design["files"]]; bench = design["bench"]; \
+	    bench["files"] = [src + "/" + name for name in bench["files"]]; \
+	    bench["data"] = [src + "/" + name for name in bench["data"]]; design["model"] = src + "/" + design["model"]; \
+	    json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO1_SRC) $@
+
+$(ECO1)/1_synth.inputs: $(ECO1)/design.json FORCE
+	$(STAMP) $@ $(ECO1)/design.json $(ECO1_RTL) flow/synth.tcl DESIGN_TOP=$(DESIGN_TOP)
+
+$(ECO1)/1_synth.v: $(ECO1)/1_synth.inputs
+	RTL_FILES="$(ECO1_RTL)" SYNTH_OUT=$@ SYNTH_REPORT=$(ECO1)/1_synth.stat yosys -c flow/synth.tcl \
+	    > $(ECO1)/1_synth.log
+	python3 flow/count_cells.py $@ | tee $(ECO1)/1_synth.cells
+
+$(ECO1)/1_cones.inputs: $(BUILD)/6_final.odb $(ECO1)/1_synth.v FORCE
+	$(STAMP) $@ $(BUILD)/6_final.odb $(ECO1)/1_synth.v eco/cones.py "CHANGED=$(ECO1_CHANGED)"
+
+$(ECO1)/1_cones.odb: $(ECO1)/1_cones.inputs
+	openroad -python -exit eco/cones.py $(BUILD)/6_final.odb $(ECO1)/1_synth.v $@ --changed '$(ECO1_CHANGED)' \
+	    --prefix eco1 --report $(ECO1)/1_cones.json > $(ECO1)/1_cones.log
+
+$(ECO1)/2_place.inputs: $(ECO1)/1_cones.odb FORCE
+	$(STAMP) $@ $< flow/setup.tcl eco/place.tcl eco/fill.tcl
+
+$(ECO1)/2_place.odb: $(ECO1)/2_place.inputs
+	ECO_INPUT=$(ECO1)/1_cones.odb ECO_OUTPUT=$@ ECO_PREFIX=eco1 $(OPENROAD) eco/place.tcl > $(ECO1)/2_place.log
+
+$(ECO1)/3_hookup.inputs: $(ECO1)/2_place.odb FORCE
+	$(STAMP) $@ $< $(ECO1)/1_cones.json eco/hookup.py eco/changed_nets.py
+
+$(ECO1)/3_hookup.odb: $(ECO1)/3_hookup.inputs
+	openroad -python -exit eco/hookup.py $(ECO1)/2_place.odb $(ECO1)/1_cones.json $@ --chain 2 --prefix eco1 \
+	    --report $(ECO1)/3_hookup.json > $(ECO1)/3_hookup.log
+	openroad -python -exit eco/changed_nets.py $(BUILD)/6_final.odb $@ $(ECO1)/3_changed_nets.txt >> $(ECO1)/3_hookup.log
+
+$(ECO1)/4_route.inputs: $(ECO1)/3_hookup.odb FORCE
+	$(STAMP) $@ $< $(ECO1)/3_changed_nets.txt flow/setup.tcl eco/route.tcl eco/fill.tcl
+
+$(ECO1)/4_route.odb: $(ECO1)/4_route.inputs
+	ECO_INPUT=$(ECO1)/3_hookup.odb ECO_NETS=$(ECO1)/3_changed_nets.txt ECO_OUTPUT=$@ ECO_PREFIX=eco1 \
+	    $(OPENROAD) eco/route.tcl \
+	    > $(ECO1)/4_route.log
+
+$(ECO1)/5_3_eco.inputs: $(ECO1)/4_route.odb FORCE
+	$(STAMP) $@ $< flow/setup.tcl flow/extract.tcl eco/timing.tcl eco/fill.tcl flow/repair_constraints.tcl \
+	    $(SDC_FILES) ECO_ROUNDS=$(ECO1_ROUNDS)
+
+$(ECO1)/5_3_eco.odb: $(ECO1)/5_3_eco.inputs
+	last=$(ECO1)/4_route.odb; \
+	for round in $$(seq 1 $(ECO1_ROUNDS)); do \
+	    EXTRACT_DB=$$last EXTRACT_SPEF=$(ECO1)/5_extract_$$round.spef $(OPENROAD) flow/extract.tcl \
+	        > $(ECO1)/5_extract_$$round.log || exit 1; \
+	    ECO_INPUT=$$last ECO_SPEF=$(ECO1)/5_extract_$$round ECO_OUTPUT=$(ECO1)/5_timing_$$round.odb ECO_PREFIX=eco1 \
+	        $(OPENROAD) eco/timing.tcl > $(ECO1)/5_timing_$$round.log || exit 1; \
+	    last=$(ECO1)/5_timing_$$round.odb; \
+	    if grep -q '^ECO: met on the extraction' $(ECO1)/5_timing_$$round.log; then break; fi; \
+	done; \
+	cp $$last $@
+
+$(ECO1)/6_final.inputs: $(ECO1)/5_3_eco.odb FORCE
+	$(STAMP) $@ $< flow/setup.tcl eco/finish.tcl flow/extract.tcl
+
+$(ECO1)/6_final.odb: $(ECO1)/6_final.inputs
+	ECO_INPUT=$(ECO1)/5_3_eco.odb ECO_OUTPUT=$@ ECO_PREFIX=eco1 $(OPENROAD) eco/finish.tcl > $(ECO1)/6_final.log
+	EXTRACT_DB=$@ EXTRACT_SPEF=$(ECO1)/6_final.spef $(OPENROAD) flow/extract.tcl > $(ECO1)/6_extract.log
+
+$(ECO1)/6_gds.inputs: $(ECO1)/6_final.odb FORCE
+	$(STAMP) $@ $< flow/stream.py
+
+$(ECO1)/6_final.gds: $(ECO1)/6_gds.inputs
+	die=$$(awk '/^DIEAREA/ {print $$7 / 1000}' $(ECO1)/6_final.def); \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	    -rd width=$$die -rd height=$$die -rd output=$(ECO1)/6_sealring.gds > $(ECO1)/6_sealring.log 2>&1
+	klayout -zz -r flow/stream.py -rd routed=$(ECO1)/6_final.def -rd seal_ring=$(ECO1)/6_sealring.gds \
+	    -rd output=$@ -rd design=$(DESIGN_TOP) > $(ECO1)/6_stream.log 2>&1
+
+# The frozen table of the ECO's sign-off configuration, written from the start and final databases. It is
+# committed, so the command holds the next build of the ECO to what this one removed and moved.
+ECO1_FROZEN_DB ?= $(ECO1)/6_final.odb
+ECO1_FROZEN_NOTE ?=
+ECO1_FROZEN_REASON := ECO 1 adds the 27 flip-flops of the whole-step register (u_core.u_analysis.u_seq.whole_open, \
+    whole_count and u_core.stat_whole_step), five leaf clock buffers for them, and the cells named eco1_*, which are \
+    the copied cones, the timing repair and fill. It removes the read multiplexer cells of spi_read_data that the \
+    copied cone replaces and nothing else reads, the fill cells where new cells sit, and the hold delay cells that \
+    the timing rounds take off setup paths. The new flip-flops are new sinks of the group 2 clock tree.
+.PHONY: eco1-frozen
+eco1-frozen:
+	openroad -python -exit eco/frozen.py $(BUILD)/6_final.odb $(ECO1_FROZEN_DB) signoff/windowpane_ra_eco1.frozen.toml \
+	    --start $(BUILD)/6_final.odb --prefix eco1 --registers $(ECO1)/1_cones.json \
+	    --reason "$(ECO1_FROZEN_REASON)" --note "$(ECO1_FROZEN_NOTE)"
+
 # FULL SIGN-OFF
-# Rebuilds every result from the RTL to GDS, then runs the sign-off command, the layout checks and the netlist
-# checks on the final database and netlist, and the step-time check on the RTL. The sign-off command runs in the
-# background beside the project's own checks, which end long before it; so the IR record, which refuses a dirty
-# tree, is written before a run with SIGNOFF_ARGS=--record rewrites runs/signoff.csv at its end. Every step runs even when an earlier one fails, and the
-# target fails if any did.
+# Rebuilds release 1.1 and its ECO 1 from the RTL to GDS, then runs the sign-off command on both configurations side
+# by side, and the layout checks, the netlist checks and the IR drop on both final databases. The step-time check
+# runs once, on the release 1.1 RTL, whose steps the ECO does not change. The commands run in the background and
+# end long after the project's own checks, so the IR record of release 1.2 (runs/ir_and_hold.txt), which refuses a
+# dirty tree, is written before a run with SIGNOFF_ARGS=--record rewrites runs/signoff.csv at their end. Every step
+# runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_ARGS ?=
-signoff: $(BUILD)/6_final.gds
+signoff: $(BUILD)/6_final.gds $(ECO1)/6_final.gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/full > build/signoff_full.log 2>&1 & \
 	signoff_pid=$$!; \
+	signoff run $(ECO1_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/eco1 > build/signoff_eco1.log 2>&1 & \
+	eco1_pid=$$!; \
 	$(MAKE) layout-checks || status=1; \
+	$(MAKE) layout-checks LAYOUT_DB=$(ECO1)/6_final.odb LAYOUT_DIR=$(ECO1) || status=1; \
+	openroad -python -exit scripts/check_floorplan.py $(ECO1)/6_final.odb --chains-only || status=1; \
 	$(MAKE) step-time || status=1; \
 	for check in ir-drop scan-flush bist-netlist xcheck; do \
 	    $(MAKE) $$check NETLIST_DB=$(BUILD)/6_final.odb IR_SPEF=$(BUILD)/6_final.spef || status=1; \
+	    $(MAKE) $$check NETLIST_DB=$(ECO1)/6_final.odb IR_SPEF=$(ECO1)/6_final.spef NETLIST_DIR=$(ECO1)/netlist \
+	        IR_EXCERPT=runs/ir_and_hold.txt || status=1; \
 	done; \
 	wait $$signoff_pid || status=1; \
+	wait $$eco1_pid || status=1; \
 	tail -n 40 build/signoff_full.log; \
+	tail -n 40 build/signoff_eco1.log; \
 	exit $$status
 
 clean-flow:
@@ -358,11 +486,12 @@ step-time: $(STEP_TIME_BENCH)
 # NETLIST SIMULATION AND IR DROP
 # The scan flush, the BIST run and the four-state run take any netlist written from the flow's database, and
 # ir-drop takes the database itself. Each *-bad target runs a check on a faulty input and must see it fail.
-NETLIST_DIR := build/netlist
+NETLIST_DIR ?= build/netlist
 NETLIST_DB ?= $(BUILD)/4_place.odb
 NETLIST ?= $(NETLIST_DIR)/windowpane_ra.v
 NETLIST_MODELS := $(NETLIST_DIR)/models.f
 IR_SPEF ?=
+IR_EXCERPT ?=
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 .PHONY: netlist scan-flush scan-flush-bad bist-netlist bist-netlist-bad xcheck xcheck-bad ir-drop ir-drop-bad
@@ -423,7 +552,7 @@ xcheck-bad: $(NETLIST) $(NETLIST_MODELS)
 ir-drop: $(NETLIST_DIR)/database.inputs $(NETLIST)
 	python3 scripts/ir_workload.py $(NETLIST) --work $(NETLIST_DIR)/workload
 	python3 scripts/ir_drop.py $(NETLIST_DB) --saif $(NETLIST_DIR)/workload/recount.saif --spef "$(IR_SPEF)" \
-	    --out $(NETLIST_DIR)/ir $(if $(IR_SPEF),--excerpt runs/ir_and_hold.txt)
+	    --out $(NETLIST_DIR)/ir $(if $(IR_EXCERPT),--excerpt $(IR_EXCERPT))
 
 ir-drop-bad: $(NETLIST_DIR)/database.inputs
 	status=0; python3 scripts/ir_drop.py $(NETLIST_DB) --spef "$(IR_SPEF)" \

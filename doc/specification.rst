@@ -1250,7 +1250,11 @@ file.
 Expected cells. The 27 scan flip-flops; about 130 logic cells for the incrementer, the saturation, the compare
 and the load multiplexers; the read multiplexer of ``spi_read_data[12:0]`` synthesized again, about 200 cells,
 in place of the old one, about 200 cells that become dead and are removed; and a few hold buffers on the new
-scan links. About 400 cells are added, 200 removed, and 600 nets routed again.
+scan links. About 400 cells are added, 200 removed, and 600 nets routed again. The copy of run 31 gave 415 logic
+cells and 27 flip-flops added, 175 dead cells removed, five leaf clock buffers, 713 changed nets, and about 1,200
+fill cells taken out and 700 put back around the new cells. The ECO's goals bound the figures of the frozen check
+from these counts with room for the timing repair: at most 1,600 cells added and 1,600 removed, 200 moved and
+1,500 nets routed again.
 
 Scan. The new flip-flops are on group 2 and join chain 2 where they sit, between two chain-2 flip-flops. Chain 2
 goes from 2,023 to 2,050 of 8,069 flip-flops, 25.4%. The floor and ceiling become 1,937 and 2,097, so chain 0

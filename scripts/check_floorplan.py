@@ -145,6 +145,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("database")
     parser.add_argument("--edit", help="a test case file that changes the database in memory first")
+    parser.add_argument("--chains-only", action="store_true", help="only the scan chains, for a routed database")
     arguments = parser.parse_args()
 
     db = odb.dbDatabase.create()
@@ -156,6 +157,10 @@ def main():
     core = box_um(block.getCoreArea(), dbu)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     insts = list(block.getInsts())
+    if arguments.chains_only:
+        check_chains(block, insts)
+        print(f"check_floorplan: {len(failures)} failed")
+        return 1 if failures else 0
     macros = [inst for inst in insts if inst.getMaster().isBlock()]
     cells = [inst for inst in insts if inst.getMaster().isCore()]
 
@@ -262,7 +267,13 @@ def main():
     high = [net.getName() for net in block.getNets() if not net.isSpecial() and net.getWire() and wire_top_level(net.getWire()) > level]
     check(not high, f"{len(high)} signal nets with wires above {SIGNAL_TOP_LAYER}")
 
-    # SCAN CHAINS
+    check_chains(block, insts)
+    print(f"check_floorplan: {len(failures)} failed")
+    return 1 if failures else 0
+
+
+def check_chains(block, insts):
+    """Every scan flip-flop on one chain, each chain in its own group and within its share."""
     flops = [inst for inst in insts if inst.getMaster().getName().startswith("sg13g2_sdf")]
     plain = [inst.getName() for inst in insts if re.match(r"sg13g2_dfrbp", inst.getMaster().getName())]
     check(not plain, f"{len(plain)} flip-flops without scan")
@@ -293,9 +304,6 @@ def main():
                   f"chain {chain} holds {length} flip-flops, {100 * share:.1f}% of them, {100 * CHAIN_SHARE[0]:.0f} to "
                   f"{100 * CHAIN_SHARE[1]:.0f}% planned")
     check(len(seen) == len(flops), f"{len(seen)} of {len(flops)} scan flip-flops on a chain")
-
-    print(f"check_floorplan: {len(failures)} failed")
-    return 1 if failures else 0
 
 
 sys.exit(main())

@@ -1,0 +1,79 @@
+set input_db $::env(ECO_INPUT)
+source $::env(FLOW_DIR)/setup.tcl
+source eco/fill.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set block [ord::get_db_block]
+set reports [file rootname $::env(ECO_OUTPUT)]
+
+# LEAF BUFFERS
+# The hookup stage puts its new clock buffers among their flip-flops. They are legalized here with every other
+# cell locked.
+fill_remove
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match $::env(ECO_PREFIX)_clock_* [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement -max_displacement {200 40}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+fill_restore $::env(ECO_PREFIX)_fill_route
+check_placement
+
+# CHANGED NETS
+# Every net whose pins differ from the start database loses its wires, so that the router connects it again. The
+# incremental global router routes only the nets that change while it runs, and these changed in an earlier stage:
+# in run 31's first trial it left them without guides, and detailed routing kept 54 shorts on Metal5 for 40
+# iterations. So the whole design is routed globally again, and only the changed nets lose their wires.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -congestion_report_file ${reports}_congestion.rpt
+set list [open $::env(ECO_NETS)]
+set names [split [string trim [read $list]] "\n"]
+close $list
+foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "ECO route: no net $name" }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "ECO route: [llength $names] nets routed again"
+
+# DETAILED ROUTE AND ANTENNAS
+detailed_route -output_drc ${reports}_drc.rpt -droute_end_iter 64 -verbose 1
+set held {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} { lappend held $net }
+}
+for {set round 0} {$round < 2} {incr round} {
+    if {![check_antennas -report_file ${reports}_antennas_$round.rpt]} break
+    foreach net $held { $net setDoNotTouch 0 }
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    foreach net $held { $net setDoNotTouch 1 }
+    detailed_route -output_drc ${reports}_drc.rpt -droute_end_iter 64 -verbose 1
+}
+check_antennas -report_file ${reports}_antennas.rpt
+
+# OPEN NETS
+set open_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] ne "NULL" || [llength [$net getBTerms]] > 0} continue
+    set pins 0
+    set pad 0
+    foreach iterm [$net getITerms] {
+        incr pins
+        set master [[$iterm getInst] getMaster]
+        if {[$master isPad] || [$master getType] eq "COVER"} { set pad 1 }
+    }
+    if {$pins >= 2 && !$pad} { lappend open_nets [$net getName] }
+}
+if {[llength $open_nets] > 0} {
+    error "ECO route: [llength $open_nets] nets without wires, among them [lrange $open_nets 0 4]"
+}
+global_connect
+write_db $::env(ECO_OUTPUT)
