@@ -46,6 +46,26 @@ puts "ECO route: [llength $names] nets routed again"
 
 # DETAILED ROUTE AND ANTENNAS
 detailed_route -output_drc ${reports}_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Shorts that the router cannot clear in place are cleared by routing their nets again from nothing: in run 31's
+# third trial, 12 shorts stayed on Metal5 between the supply straps over two macros and two long nets that had
+# gained loads. Every signal net in the report loses its wires, and the router runs once more.
+set report [open ${reports}_drc.rpt]
+set again [dict create]
+foreach {all name} [regexp -all -inline {net:(\S+)} [read $report]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set again $name $net }
+}
+close $report
+if {[dict size $again] > 0} {
+    puts "ECO route: [dict size $again] nets with violations routed again: [dict keys $again]"
+    dict for {name net} $again {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    file rename -force ${reports}_drc.rpt ${reports}_drc_first.rpt
+    detailed_route -output_drc ${reports}_drc.rpt -droute_end_iter 64 -verbose 1
+}
 set held {}
 foreach net [$block getNets] {
     if {[$net isDoNotTouch]} { lappend held $net }

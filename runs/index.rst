@@ -398,3 +398,13 @@ um2. Utilization is cells and macros over the core.
      - 0 router; sign-off DRC 3 of 3
      - 906,610
      - 52.89%
+   * - ECO 1 trials on release 1.1's database (:doc:`31_eco1_trials`)
+     - 6ab1bd1 and the trials before it
+     - ECO route stage; trial 3 ended with 12 shorts, trial 4 running
+     - not run
+     - not run
+     - not run
+     - 0 (whole-design global route)
+     - 12 router (trial 3)
+     - not measured
+     - not measured

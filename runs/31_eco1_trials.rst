@@ -1,0 +1,64 @@
+Run 31: ECO 1 on release 1.1's database, first trials
+=====================================================
+
+The ECO of the specification's section ECO 1 was built stage by stage on the final database of release 1.1
+(build/flow/6_final.odb, sha256 a5d02b54cc8e). A clean clone of commit 5649b49 with an empty build folder rebuilt
+that database with ``make finish THREADS=8`` in this session, byte for byte the same as runs 28 and 30's rebuild of
+it, so the ECO's start is the release 1.1 database that ``make`` gives. Its sign-off run (``signoff run
+signoff/windowpane_ra.toml -j 4`` in that clone, without ``--record``) was started beside the trials; its verdict is
+below if it ended before this record was written.
+
+The patched copy passes its own checks. ``signoff run signoff/windowpane_ra_eco1.toml --only lock,design,bench``
+on it gives lock 1 of 1, design 14 of 14 and bench 18 of 18, with ``FIGURE whole_step_register`` 8,191 in
+``full_list`` (case ``full_codeword_index``), 6,759 in ``review`` and 6,291 in ``workload``. Synthesis of the copy
+gives 8,069 flip-flops, 27 more than release 1.1.
+
+Netlist, placement and hookup
+-----------------------------
+
+``eco/cones.py`` walks the data inputs of the 27 new registers and of ``u_core.spi_read_data[12:0]`` back to
+register outputs in the new netlist: 415 logic cells, 203 boundary nets, all on registers that the database holds
+under the same names. It copies them in as ``eco1_*`` cells, rewires the 13 data inputs and removes 175 cells of
+the old read multiplexer that nothing else reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - placement and hookup
+     - result of the route stage
+   * - 1
+     - cells at the mean of all their pins; each flip-flop on the leaf of its nearest old group 2 register with
+       room; incremental global route
+     - stopped by hand after 45 iterations at 54 to 62 shorts on Metal5: the incremental global router gave the
+       713 changed nets no guides (``getGuides`` empty before and after ``-end_incremental``), since they changed
+       before it started
+   * - 2
+     - the same, with a global route of the whole design
+     - time-out at iteration 64 with 53 violations. A probe run written every four iterations showed 129 shorts
+       at iteration 4, on Metal4 over the column list macro, between its supply pins and seven clock leaves and
+       ``u_core.stat_last_step[6]``: the leaves chosen by their nearest old register lay north of the macro, 380 um
+       from the new flip-flops, and one read multiplexer cell sat in the channel north of it
+   * - 3
+     - each logic cell at the mean of its loads, so that a cone grows from its register back; the flip-flops on
+       five new leaf buffers (the group 2 leaves south of the macro have 17 free sinks for 27 flip-flops), each
+       buffer on the nearest leaf with room and no macro between
+     - 12 shorts left after 64 iterations, on Metal5 between the supply straps over the row counter and row list
+       macros and two long nets that gained loads, ``u_core.ev_start`` and ``u_core.u_table.u_bank1.bist_fail``
+   * - 4
+     - as trial 3, with fill taken out and put back under its old names where it returns to the same place
+       (``make eco1`` at commit 6ab1bd1)
+     - running when this record was written
+
+Trial 3's new cells lie in a window of 291 by 196 um south of the column list macro. The chain check on its hookup
+database passes: chains of 2,068, 1,954, 2,050 and 1,997 of 8,069 flip-flops (25.6%, 24.2%, 25.4%, 24.7%), each in
+its own group, 0 scan inputs open.
+
+What was not run
+----------------
+
+The timing rounds, fill, extraction and GDS of the ECO, its sign-off run, and the own checks on an ECO database
+(layout checks, IR drop, scan flush, BIST and four-state runs on its netlist) have not run yet, so the setup margin
+of the ECO (target +0.100 ns) has no figure. The frozen table in signoff/windowpane_ra_eco1.frozen.toml was
+written from trial 4's hookup database and must be written again from the final one. ``make signoff`` of both
+levels from a clean checkout has not run.

@@ -25,6 +25,16 @@ stage places every clock gate among its registers, which took the clock insertio
 |---|---|---|---|
 | 1.0 | 69ca214 | run 24; run 28 at cc9acc0 rebuilt its final database byte for byte | run 24: `SIGNOFF FAIL`, on mutants alone; run 28: `SIGNOFF PASS`, with a step figure that left out the rebuild |
 | 1.1 | f067a14 | run 30 | `SIGNOFF OPEN windowpane_ra (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record` |
+| 1.2 (1.1 with ECO 1) | not released | run 31, trials of the ECO's stages | not run |
+
+Release 1.2 is in work. It is release 1.1 with one functional ECO, eco1: register 0x0F `WHOLE_STEP` gives the
+longest step of the region measured whole, list rebuild included (the specification, section ECO 1, and the
+interface specification). The RTL and test changes are patches in eco/eco1 that `make eco1-src` applies to a copy
+in build/eco1/src, so rtl/, tb/ and model/ stay release 1.1's and `make finish` still builds the 1.1 database (run
+31 rebuilt it byte for byte). `make eco1` works on that database, and signoff/windowpane_ra_eco1.toml is the ECO's
+own sign-off level with the same locked limits. So far the patched copy passes lock, design and bench (18 of 18),
+the ECO's netlist, placement and hookup stages run, and its route stage is being brought to zero violations (run
+31). Its timing rounds, which must also restore the setup margin to +0.100 ns, and its sign-off have not run.
 
 <img src="runs/layout.png" alt="routed layout" width="360">
 
@@ -78,7 +88,10 @@ with the OpenROAD flow platform files at `$FLOW_HOME/platforms/ihp-sg13g2` (read
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the ingress latency test and its bad case, the flow through global placement with the floorplan check and `signoff run --early`, and the floorplan check's bad case; ends with one line `ci: N passed, N failed` |
 | `scripts/tree_trial.sh PLACED_ODB OUT [CTS_SETTING=value ...]` | a clock-tree trial on a placed database: insertion, port skew and clock-pin slew on placement estimates |
 | `make finish` | synthesis, floorplan, power grid, placement, clock tree, routing, the post-route ECO, fill, extraction and GDS, in build/flow (`BUILD=` another folder, `THREADS=` the thread count) |
-| `make signoff` | everything from a clean checkout to GDS, then `signoff run signoff/windowpane_ra.toml` (with `SIGNOFF_ARGS`, such as `--record`) beside the project's own checks on the final database and netlist |
+| `make signoff` | release 1.1 and its ECO 1 from a clean checkout to GDS, then `signoff run` on signoff/windowpane_ra.toml and signoff/windowpane_ra_eco1.toml side by side (with `SIGNOFF_ARGS`, such as `--record`), beside the project's own checks on both final databases and netlists |
+| `make eco1-src` | applies eco/eco1/rtl.patch and eco/eco1/test.patch to a copy of the sources in build/eco1/src, and writes build/eco1/design.json for the ECO's sign-off level |
+| `make eco1` | the ECO on build/flow/6_final.odb: synthesis of the patched copy, cone copy, placement, clock and scan hookup, routing and timing rounds, in build/eco1 (`make eco1-finish` adds fill, extraction and GDS) |
+| `make eco1-frozen` | rewrites signoff/windowpane_ra_eco1.frozen.toml, the ECO's frozen table, from the start database and the ECO's final one |
 | `make handoff` | the hand-off views from the final database, in build/handoff (below) |
 | `make pinout` | rewrites doc/pinout.rst from the final database |
 | `make layout-checks`, `make scan-flush`, `make bist-netlist`, `make xcheck`, `make ir-drop` | the project's own checks (each has a `-bad` target that runs it on a faulty input and must fail) |
@@ -114,8 +127,9 @@ the Windowpane-RA pinout gives every pad.
 | tests/ | model tests, the region maps in tests/cases, netlist testbenches in tests/netlist, and the bad inputs of the project's own checks |
 | constraints/ | SDC of the four modes `func`, `shift`, `capture` and `bist` |
 | flow/ | OpenROAD Tcl stages and Python-on-OpenDB scripts, synthesis to GDS and hand-off views |
+| eco/ | the ECO stages (Tcl and Python on OpenDB) and, in eco/eco1, the RTL and test patches of ECO 1 |
 | scripts/ | the project's own checks: floorplan, scan flush, BIST and four-state netlist runs, insertion delay, hold buffers, utilization, port skew, signal layers, IR drop, pinout |
-| signoff/ | the sign-off configuration, the specification's limits and the pending list |
+| signoff/ | the sign-off configurations of release 1.1 and of ECO 1, the settings they share, the specification's limits and the pending list |
 | doc/ | specification, interface, design review, pinout and integration notes |
 | runs/ | the run table and a record of each run that decided something |
 
