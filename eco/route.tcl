@@ -32,6 +32,18 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+
+# No vertical track crosses a macro: Metal4 there holds the macros' supply pins, and Metal5 is horizontal with
+# 3 um supply straps every 10 um. Without this, guides of long nets crossed the row counter and row list macros and
+# detailed routing kept 12 shorts between their wrong-way Metal5 and those straps (run 31, trial 3).
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set region [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+    foreach layer {Metal2 Metal4} {
+        set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+    }
+}
 global_route -congestion_report_file ${reports}_congestion.rpt
 set list [open $::env(ECO_NETS)]
 set names [split [string trim [read $list]] "\n"]

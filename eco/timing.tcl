@@ -98,6 +98,14 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set region [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+    foreach layer {Metal2 Metal4} {
+        set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+    }
+}
 global_route -start_incremental
 
 fill_remove

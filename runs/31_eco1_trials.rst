@@ -5,8 +5,12 @@ The ECO of the specification's section ECO 1 was built stage by stage on the fin
 (build/flow/6_final.odb, sha256 a5d02b54cc8e). A clean clone of commit 5649b49 with an empty build folder rebuilt
 that database with ``make finish THREADS=8`` in this session, byte for byte the same as runs 28 and 30's rebuild of
 it, so the ECO's start is the release 1.1 database that ``make`` gives. Its sign-off run (``signoff run
-signoff/windowpane_ra.toml -j 4`` in that clone, without ``--record``) was started beside the trials; its verdict is
-below if it ended before this record was written.
+signoff/windowpane_ra.toml -j 4`` in that clone, without ``--record``, beside the trials, 111 minutes with DRC the
+last check at 6,648 s) printed the release's verdict again, with the record check now among the passes::
+
+    OPEN  goals        3 of 4 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF OPEN windowpane_ra (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
 
 The patched copy passes its own checks. ``signoff run signoff/windowpane_ra_eco1.toml --only lock,design,bench``
 on it gives lock 1 of 1, design 14 of 14 and bench 18 of 18, with ``FIGURE whole_step_register`` 8,191 in
@@ -48,7 +52,20 @@ the old read multiplexer that nothing else reads.
    * - 4
      - as trial 3, with fill taken out and put back under its old names where it returns to the same place
        (``make eco1`` at commit 6ab1bd1)
-     - running when this record was written
+     - stopped at iteration 60 with the same 12 shorts, to try trial 5
+   * - 5
+     - as trial 4, with no Metal2 or Metal4 capacity over the macros in the global route, and a second detailed
+       route after the nets of the leftover shorts lose their wires
+     - the first detailed route left the same 12 shorts on the same two nets (4_route_drc_first.rpt); the second
+       was running when this record was written
+
+The 12 shorts are 0.2 um wide Metal5 segments that run across the 3 um horizontal supply straps of the row
+counter macro's grid (x 1,752 to 1,862 um, y 1,141 to 1,254 um) and the row list macro's grid (x 2,236 um), all on
+``u_core.ev_start`` (9) and ``u_core.u_table.u_bank1.bist_fail`` (3). Metal5 is the horizontal layer, so these are
+wrong-way jogs. ``u_core.ev_start`` gained the loads of the new register's clear, and the bank 1 fail flag lost
+its old read multiplexer load and gained a new one, so both long nets are routed again from one end of the core to
+the other. The next step is to keep the wires of such nets and route only the new branch, or to give the new
+loads a buffer of their own near the ECO's cells.
 
 Trial 3's new cells lie in a window of 291 by 196 um south of the column list macro. The chain check on its hookup
 database passes: chains of 2,068, 1,954, 2,050 and 1,997 of 8,069 flip-flops (25.6%, 24.2%, 25.4%, 24.7%), each in
@@ -60,5 +77,6 @@ What was not run
 The timing rounds, fill, extraction and GDS of the ECO, its sign-off run, and the own checks on an ECO database
 (layout checks, IR drop, scan flush, BIST and four-state runs on its netlist) have not run yet, so the setup margin
 of the ECO (target +0.100 ns) has no figure. The frozen table in signoff/windowpane_ra_eco1.frozen.toml was
-written from trial 4's hookup database and must be written again from the final one. ``make signoff`` of both
+written from trial 4's hookup database (the same netlist and placement as trial 5's) and must be written again
+from the final one. ``make signoff`` of both
 levels from a clean checkout has not run.

@@ -400,7 +400,7 @@ um2. Utilization is cells and macros over the core.
      - 52.89%
    * - ECO 1 trials on release 1.1's database (:doc:`31_eco1_trials`)
      - 6ab1bd1 and the trials before it
-     - ECO route stage; trial 3 ended with 12 shorts, trial 4 running
+     - ECO route stage; trials 3 to 5 end the first detailed route with 12 shorts on two nets
      - not run
      - not run
      - not run
