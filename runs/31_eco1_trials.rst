@@ -56,16 +56,22 @@ the old read multiplexer that nothing else reads.
    * - 5
      - as trial 4, with no Metal2 or Metal4 capacity over the macros in the global route, and a second detailed
        route after the nets of the leftover shorts lose their wires
-     - the first detailed route left the same 12 shorts on the same two nets (4_route_drc_first.rpt); the second
-       was running when this record was written
+     - the first detailed route left the same 12 shorts on the same two nets (4_route_drc_first.rpt); the second,
+       with those two nets routed from nothing, was at 28 violations in its 60th iteration when this record was
+       written
+   * - 6
+     - as trial 5, but the 79 nets that only gained pins keep their wires, a copy of the route stage by hand
+     - the first detailed route left 4 shorts, all on ``u_core.u_table.u_bank1.bist_fail``, which lost a pin and
+       gained one; ``u_core.ev_start`` routed clean by adding its new branch to its old wires
 
 The 12 shorts are 0.2 um wide Metal5 segments that run across the 3 um horizontal supply straps of the row
 counter macro's grid (x 1,752 to 1,862 um, y 1,141 to 1,254 um) and the row list macro's grid (x 2,236 um), all on
 ``u_core.ev_start`` (9) and ``u_core.u_table.u_bank1.bist_fail`` (3). Metal5 is the horizontal layer, so these are
 wrong-way jogs. ``u_core.ev_start`` gained the loads of the new register's clear, and the bank 1 fail flag lost
 its old read multiplexer load and gained a new one, so both long nets are routed again from one end of the core to
-the other. The next step is to keep the wires of such nets and route only the new branch, or to give the new
-loads a buffer of their own near the ECO's cells.
+the other. Trial 6 shows the way: a net that only gains pins keeps its wires and gets a new branch. The route stage is to
+take that from eco/changed_nets.py, and the bank 1 fail flag, whose old read multiplexer load is removed, is to
+keep its wires less the branch to the removed cell.
 
 Trial 3's new cells lie in a window of 291 by 196 um south of the column list macro. The chain check on its hookup
 database passes: chains of 2,068, 1,954, 2,050 and 1,997 of 8,069 flip-flops (25.6%, 24.2%, 25.4%, 24.7%), each in
