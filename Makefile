@@ -322,18 +322,25 @@ $(ECO1)/2_place.odb: $(ECO1)/2_place.inputs
 	ECO_INPUT=$(ECO1)/1_cones.odb ECO_OUTPUT=$@ ECO_PREFIX=eco1 $(OPENROAD) eco/place.tcl > $(ECO1)/2_place.log
 
 $(ECO1)/3_hookup.inputs: $(ECO1)/2_place.odb FORCE
-	$(STAMP) $@ $< $(ECO1)/1_cones.json eco/hookup.py eco/changed_nets.py
+	$(STAMP) $@ $< $(ECO1)/1_cones.json eco/hookup.py
 
 $(ECO1)/3_hookup.odb: $(ECO1)/3_hookup.inputs
 	openroad -python -exit eco/hookup.py $(ECO1)/2_place.odb $(ECO1)/1_cones.json $@ --chain 2 --prefix eco1 \
 	    --report $(ECO1)/3_hookup.json > $(ECO1)/3_hookup.log
-	openroad -python -exit eco/changed_nets.py $(BUILD)/6_final.odb $@ $(ECO1)/3_changed_nets.txt >> $(ECO1)/3_hookup.log
 
-$(ECO1)/4_route.inputs: $(ECO1)/3_hookup.odb FORCE
-	$(STAMP) $@ $< $(ECO1)/3_changed_nets.txt flow/setup.tcl eco/route.tcl eco/fill.tcl
+# Nets that kept their cells in place keep their wires, less the branches to pins they lost; the rest lose them.
+$(ECO1)/3_nets.inputs: $(BUILD)/6_final.odb $(ECO1)/3_hookup.odb FORCE
+	$(STAMP) $@ $(BUILD)/6_final.odb $(ECO1)/3_hookup.odb eco/changed_nets.py
+
+$(ECO1)/3_nets.odb: $(ECO1)/3_nets.inputs
+	openroad -python -exit eco/changed_nets.py $(BUILD)/6_final.odb $(ECO1)/3_hookup.odb $@ \
+	    --changed $(ECO1)/3_changed_nets.txt --reroute $(ECO1)/3_reroute_nets.txt > $(ECO1)/3_nets.log
+
+$(ECO1)/4_route.inputs: $(ECO1)/3_nets.odb FORCE
+	$(STAMP) $@ $< $(ECO1)/3_reroute_nets.txt flow/setup.tcl eco/route.tcl eco/fill.tcl
 
 $(ECO1)/4_route.odb: $(ECO1)/4_route.inputs
-	ECO_INPUT=$(ECO1)/3_hookup.odb ECO_NETS=$(ECO1)/3_changed_nets.txt ECO_OUTPUT=$@ ECO_PREFIX=eco1 \
+	ECO_INPUT=$(ECO1)/3_nets.odb ECO_NETS=$(ECO1)/3_reroute_nets.txt ECO_OUTPUT=$@ ECO_PREFIX=eco1 \
 	    $(OPENROAD) eco/route.tcl \
 	    > $(ECO1)/4_route.log
 

@@ -24,10 +24,11 @@ fill_restore $::env(ECO_PREFIX)_fill_route
 check_placement
 
 # CHANGED NETS
-# Every net whose pins differ from the start database loses its wires, so that the router connects it again. The
-# incremental global router routes only the nets that change while it runs, and these changed in an earlier stage:
-# in run 31's first trial it left them without guides, and detailed routing kept 54 shorts on Metal5 for 40
-# iterations. So the whole design is routed globally again, and only the changed nets lose their wires.
+# eco/changed_nets.py took the wires off the new nets and the nets with a moved pin, and cut the other changed nets'
+# wires back to the pins they kept; the detailed router joins their new pins to what is left. The incremental global
+# router routes only the nets that change while it runs, and these changed in an earlier stage: in run 31's first
+# trial it left them without guides, and detailed routing kept 54 shorts on Metal5 for 40 iterations. So the whole
+# design is routed globally again.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
@@ -54,7 +55,7 @@ foreach name $names {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "ECO route: [llength $names] nets routed again"
+puts "ECO route: [llength $names] nets routed from nothing"
 
 # DETAILED ROUTE AND ANTENNAS
 detailed_route -output_drc ${reports}_drc.rpt -droute_end_iter 64 -verbose 1
