@@ -81,9 +81,9 @@ set delay_cells {}
 foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 500 \
                       -endpoint_path_count 1] {
     foreach pin [[$path_end path] pins] {
-        set cell [get_cells -quiet -of_objects $pin]
-        if {$cell eq ""} continue
-        set inst [find_object Inst [get_full_name $cell]]
+        set pin_name [get_property $pin full_name]
+        if {[string first / $pin_name] < 0} continue
+        set inst [find_object Inst [join [lrange [split $pin_name /] 0 end-1] /]]
         if {$inst eq "NULL" || ![string match sg13g2_dlygate* [[$inst getMaster] getName]]} continue
         if {[$inst isDoNotTouch]} continue
         dict set delay_cells [$inst getName] 1

@@ -1,6 +1,6 @@
 # Written by eco/frozen.py from the start and final databases of the ECO (make eco1-frozen).
-# This copy is from the hookup stage of run 31, before routing and timing repair; the run's final database has not been made yet.
-# 1126 cells added, 1344 removed (1169 of them fill), 0 moved, 0 resized.
+# Written from the final database of run 32 (make eco1 THREADS=8 at commit 6988cff with the timing stage's path fix).
+# 1202 cells added, 1420 removed (1244 of them fill), 1 moved, 1 resized.
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -35,6 +35,8 @@ except = [
     "u_core.u_analysis.u_seq.whole_count\\[8\\]$_DFFE_PN0P_",
     "u_core.u_analysis.u_seq.whole_count\\[9\\]$_DFFE_PN0P_",
     "u_core.u_analysis.u_seq.whole_open$_DFFE_PN0P_",
+    "FILLER_112_1921",
+    "FILLER_112_1927",
     "FILLER_133_1910",
     "FILLER_133_1917",
     "FILLER_144_4138",
@@ -85,6 +87,64 @@ except = [
     "FILLER_148_4174",
     "FILLER_148_4182",
     "FILLER_148_4190",
+    "FILLER_148_4198",
+    "FILLER_148_4206",
+    "FILLER_148_4214",
+    "FILLER_148_4222",
+    "FILLER_148_4230",
+    "FILLER_148_4238",
+    "FILLER_148_4246",
+    "FILLER_148_4254",
+    "FILLER_148_4262",
+    "FILLER_148_4270",
+    "FILLER_148_4278",
+    "FILLER_148_4286",
+    "FILLER_148_4294",
+    "FILLER_148_4302",
+    "FILLER_148_4310",
+    "FILLER_148_4318",
+    "FILLER_148_4326",
+    "FILLER_148_4334",
+    "FILLER_148_4342",
+    "FILLER_148_4350",
+    "FILLER_148_4358",
+    "FILLER_148_4366",
+    "FILLER_148_4374",
+    "FILLER_148_4382",
+    "FILLER_148_4390",
+    "FILLER_148_4398",
+    "FILLER_148_4406",
+    "FILLER_148_4414",
+    "FILLER_148_4422",
+    "FILLER_148_4430",
+    "FILLER_148_4438",
+    "FILLER_148_4446",
+    "FILLER_148_4454",
+    "FILLER_148_4462",
+    "FILLER_148_4470",
+    "FILLER_148_4478",
+    "FILLER_148_4486",
+    "FILLER_148_4494",
+    "FILLER_148_4502",
+    "FILLER_148_4510",
+    "FILLER_148_4518",
+    "FILLER_148_4526",
+    "FILLER_148_4534",
+    "FILLER_148_4542",
+    "FILLER_148_4550",
+    "FILLER_148_4558",
+    "FILLER_148_4566",
+    "FILLER_148_4574",
+    "FILLER_148_4582",
+    "FILLER_148_4590",
+    "FILLER_148_4598",
+    "FILLER_148_4606",
+    "FILLER_148_4614",
+    "FILLER_148_4622",
+    "FILLER_148_4630",
+    "FILLER_148_4638",
+    "FILLER_148_4646",
+    "FILLER_148_4654",
     "FILLER_149_4010",
     "FILLER_149_4018",
     "FILLER_149_4026",
@@ -731,6 +791,7 @@ except = [
     "FILLER_161_3882",
     "FILLER_161_3890",
     "FILLER_161_3896",
+    "FILLER_161_3900",
     "FILLER_161_3905",
     "FILLER_161_3913",
     "FILLER_161_3922",
@@ -746,6 +807,9 @@ except = [
     "FILLER_161_4048",
     "FILLER_161_4052",
     "FILLER_161_4058",
+    "FILLER_161_4084",
+    "FILLER_161_4092",
+    "FILLER_161_4094",
     "FILLER_161_4147",
     "FILLER_161_4151",
     "FILLER_161_4169",
@@ -818,6 +882,7 @@ except = [
     "FILLER_163_3980",
     "FILLER_163_3988",
     "FILLER_163_3996",
+    "FILLER_163_4064",
     "FILLER_163_4121",
     "FILLER_163_4129",
     "FILLER_163_4137",
@@ -846,6 +911,7 @@ except = [
     "FILLER_164_3917",
     "FILLER_164_3924",
     "FILLER_164_3926",
+    "FILLER_164_3931",
     "FILLER_164_4144",
     "FILLER_164_4152",
     "FILLER_164_4160",
@@ -1201,9 +1267,18 @@ except = [
     "FILLER_182_3986",
     "FILLER_182_3994",
     "FILLER_182_4002",
+    "FILLER_192_3745",
+    "FILLER_198_3721",
+    "FILLER_198_3729",
+    "FILLER_198_3737",
+    "FILLER_306_2792",
+    "FILLER_306_2796",
+    "FILLER_306_2798",
     "FILLER_398_4645",
     "FILLER_398_4649",
     "FILLER_398_4651",
+    "FILLER_399_3621",
+    "FILLER_399_3629",
     "_47574_",
     "_47575_",
     "_47576_",
@@ -1372,9 +1447,11 @@ except = [
     "_47740_",
     "_47741_",
     "_47742_",
+    "hold18848",
     "place11221",
     "place11222",
     "place11223",
+    "place11295",
     "place13762",
     "place13865",
     "place14260",
