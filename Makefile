@@ -337,12 +337,14 @@ $(ECO1)/3_nets.odb: $(ECO1)/3_nets.inputs
 	    --changed $(ECO1)/3_changed_nets.txt --reroute $(ECO1)/3_reroute_nets.txt > $(ECO1)/3_nets.log
 
 $(ECO1)/4_route.inputs: $(ECO1)/3_nets.odb FORCE
-	$(STAMP) $@ $< $(ECO1)/3_reroute_nets.txt flow/setup.tcl eco/route.tcl eco/fill.tcl
+	$(STAMP) $@ $< $(ECO1)/3_reroute_nets.txt flow/setup.tcl eco/route.tcl eco/fill.tcl eco/check_wires.py
 
 $(ECO1)/4_route.odb: $(ECO1)/4_route.inputs
-	ECO_INPUT=$(ECO1)/3_nets.odb ECO_NETS=$(ECO1)/3_reroute_nets.txt ECO_OUTPUT=$@ ECO_PREFIX=eco1 \
-	    $(OPENROAD) eco/route.tcl \
-	    > $(ECO1)/4_route.log
+	ECO_INPUT=$(ECO1)/3_nets.odb ECO_NETS=$(ECO1)/3_reroute_nets.txt ECO_OUTPUT=$(ECO1)/4_route_unchecked.odb \
+	    ECO_PREFIX=eco1 $(OPENROAD) eco/route.tcl > $(ECO1)/4_route.log
+	cd eco && openroad -python -exit check_wires.py ../$(ECO1)/4_route_unchecked.odb ../$(ECO1)/3_changed_nets.txt \
+	    > ../$(ECO1)/4_route_wires.log || { tail -n 25 ../$(ECO1)/4_route_wires.log; exit 1; }
+	mv $(ECO1)/4_route_unchecked.odb $@
 
 $(ECO1)/5_3_eco.inputs: $(ECO1)/4_route.odb FORCE
 	$(STAMP) $@ $< flow/setup.tcl flow/extract.tcl eco/timing.tcl eco/fill.tcl flow/repair_constraints.tcl \
@@ -361,10 +363,12 @@ $(ECO1)/5_3_eco.odb: $(ECO1)/5_3_eco.inputs
 	cp $$last $@
 
 $(ECO1)/6_final.inputs: $(ECO1)/5_3_eco.odb FORCE
-	$(STAMP) $@ $< flow/setup.tcl eco/finish.tcl flow/extract.tcl
+	$(STAMP) $@ $< flow/setup.tcl eco/finish.tcl flow/extract.tcl eco/check_wires.py
 
 $(ECO1)/6_final.odb: $(ECO1)/6_final.inputs
 	ECO_INPUT=$(ECO1)/5_3_eco.odb ECO_OUTPUT=$@ ECO_PREFIX=eco1 $(OPENROAD) eco/finish.tcl > $(ECO1)/6_final.log
+	cd eco && openroad -python -exit check_wires.py ../$@ --all > ../$(ECO1)/6_wires.log || \
+	    { tail -n 25 ../$(ECO1)/6_wires.log; exit 1; }
 	EXTRACT_DB=$@ EXTRACT_SPEF=$(ECO1)/6_final.spef $(OPENROAD) flow/extract.tcl > $(ECO1)/6_extract.log
 
 $(ECO1)/6_gds.inputs: $(ECO1)/6_final.odb FORCE

@@ -3,13 +3,12 @@
 Run as: openroad -python -exit eco/changed_nets.py START.odb CHANGED.odb OUT.odb --changed LIST.txt
             --reroute LIST.txt
 
-A net of the start database whose cells all stay where they were keeps its wires: the detailed router joins its
-new pins to them. Branches of those wires that led only to pins that the net lost (cells swept as dead, or a load
-moved to another net) are cut back to the rest of the net, element by element from their open ends, so that no
-wire ends on nothing. Every other changed net (new, or with a pin that moved) loses its wires and is listed in
-the reroute list for the route stage. In run 31, routing the long nets that gained loads again from nothing left
-shorts on Metal5 against the macros' supply straps, and keeping the wires of the nets that only gained pins
-cleared them (trial 6).
+A net of the start database that only lost pins (cells swept as dead, or a load moved to another net) and whose
+other cells stay where they were keeps its wires, cut back element by element from their open ends to the pins
+it kept, so that no wire ends on nothing. Every other changed net (new, with a new pin, or with a pin that moved)
+loses its wires and is listed in the reroute list for the route stage. The detailed router does not join new pins
+to a net's old wires: in run 32's first route the 197 kept nets that had gained pins were left open while the
+router counted no violation (eco/check_wires.py now fails on that).
 
 The script fails on a wire that it cannot read whole (a non-default rule, a short or virtual wire), since a
 wire rebuilt without it would lose shapes.
@@ -208,8 +207,10 @@ def main():
             if net.getWire() is not None:
                 odb.dbWire_destroy(net.getWire())
             continue
-        if start[name] <= changed[name]:
+        if not changed[name] <= start[name]:
             gained += 1
+            reroute.append(name)
+            odb.dbWire_destroy(net.getWire())
             continue
         removed = trim(net)
         trimmed += 1
@@ -219,8 +220,8 @@ def main():
     with open(arguments.reroute, "w") as out:
         out.write("\n".join(reroute) + ("\n" if reroute else ""))
     print(f"changed nets: {len(names)} of {len(changed)} differ from the start database; {len(reroute)} lose their "
-          f"wires (new or with a moved pin), {gained} only gained pins and keep their wires, {trimmed} lost pins and "
-          f"keep their wires less {cut} shapes that led only to those pins")
+          f"wires ({gained} of them old nets with a new pin, the rest new or with a moved pin), {trimmed} only lost "
+          f"pins and keep their wires less {cut} shapes that led only to those pins")
     odb.write_db(db, arguments.output_db)
 
 

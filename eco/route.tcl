@@ -22,6 +22,10 @@ foreach inst $locked {
 }
 fill_restore $::env(ECO_PREFIX)_fill_route
 check_placement
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+}
 
 # CHANGED NETS
 # eco/changed_nets.py took the wires off the new nets and the nets with a moved pin, and cut the other changed nets'
@@ -34,18 +38,20 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
-# No vertical track crosses a macro: Metal4 there holds the macros' supply pins, and Metal5 is horizontal with
-# 3 um supply straps every 10 um. Without this, guides of long nets crossed the row counter and row list macros and
-# detailed routing kept 12 shorts between their wrong-way Metal5 and those straps (run 31, trial 3).
+# No guide crosses a macro. The macros block Metal1 to Metal4, Metal4 holds their supply pins, and Metal5 above
+# them is horizontal with 3 um supply straps every 10 um, so a route over a macro can only move across it on a
+# wrong-way Metal5 jog over a strap. With Metal2 and Metal4 closed there, the first detailed route still kept 12
+# such shorts on two long nets that were routed again (run 31, trials 3 to 5), so Metal5 is closed there too. The
+# nets of release 1.1 keep their wires, so the congestion that this adds to the whole design's guides is allowed.
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
     set region [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
-    foreach layer {Metal2 Metal4} {
+    foreach layer {Metal2 Metal4 Metal5} {
         set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
     }
 }
-global_route -congestion_report_file ${reports}_congestion.rpt
+global_route -allow_congestion -congestion_report_file ${reports}_congestion.rpt
 set list [open $::env(ECO_NETS)]
 set names [split [string trim [read $list]] "\n"]
 close $list
@@ -79,18 +85,20 @@ if {[dict size $again] > 0} {
     file rename -force ${reports}_drc.rpt ${reports}_drc_first.rpt
     detailed_route -output_drc ${reports}_drc.rpt -droute_end_iter 64 -verbose 1
 }
-set held {}
-foreach net [$block getNets] {
-    if {[$net isDoNotTouch]} { lappend held $net }
-}
 for {set round 0} {$round < 2} {incr round} {
     if {![check_antennas -report_file ${reports}_antennas_$round.rpt]} break
-    foreach net $held { $net setDoNotTouch 0 }
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-    foreach net $held { $net setDoNotTouch 1 }
+    eco_antenna_repair
     detailed_route -output_drc ${reports}_drc.rpt -droute_end_iter 64 -verbose 1
 }
 check_antennas -report_file ${reports}_antennas.rpt
+eco_antenna_fill $::env(ECO_PREFIX)_fill_antenna
+
+# Cells that this stage added (antenna diodes and their fill) take the ECO's prefix once routing is over.
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]] && ![string match $::env(ECO_PREFIX)_* [$inst getName]]} {
+        $inst rename $::env(ECO_PREFIX)_route_[$inst getName]
+    }
+}
 
 # OPEN NETS
 set open_nets {}

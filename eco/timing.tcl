@@ -161,18 +161,13 @@ global_route -end_incremental -congestion_report_file ${reports}_congestion.rpt
 
 # DETAILED ROUTE AND ANTENNAS
 detailed_route -output_drc ${reports}_drc.rpt -droute_end_iter 64 -verbose 1
-set held {}
-foreach net [$block getNets] {
-    if {[$net isDoNotTouch]} { lappend held $net }
-}
 for {set pass 0} {$pass < 2} {incr pass} {
     if {![check_antennas -report_file ${reports}_antennas_$pass.rpt]} break
-    foreach net $held { $net setDoNotTouch 0 }
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-    foreach net $held { $net setDoNotTouch 1 }
+    eco_antenna_repair
     detailed_route -output_drc ${reports}_drc.rpt -droute_end_iter 64 -verbose 1
 }
 check_antennas -report_file ${reports}_antennas.rpt
+eco_antenna_fill ${prefix}_fill_antenna_$round
 foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]] && ![string match ${prefix}_* [$inst getName]]} {
         $inst rename ${prefix}_${round}_[$inst getName]
