@@ -102,19 +102,50 @@ foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
     set region [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
-    foreach layer {Metal2 Metal4} {
+    foreach layer {Metal2 Metal4 Metal5} {
         set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
     }
 }
-global_route -start_incremental
+
+# Each signal net's pins before the edits: a net whose pins change afterwards is routed again, whatever changed it.
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+            list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+    }
+    return $pins
+}
+set pins_before [net_pins]
 
 fill_remove
 clock_gates_release
-if {[dict size $delay_cells] > 0} {
-    remove_buffers [dict keys $delay_cells]
+# remove_buffers takes the names as separate arguments; given one unmatched argument it strips every buffer,
+# the clock tree's too. The net that is left of each delay cell's two gains or loses pins, so it is routed again.
+set merged {}
+dict for {name value} $delay_cells {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend merged [$net getName] }
+    }
 }
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer"
+if {[dict size $delay_cells] > 0} {
+    remove_buffers {*}[dict keys $delay_cells]
+}
+# The incremental router starts after the removal: started before it, it stopped on a net that a removal changed
+# (GRT-0703 in run 32), and without it the resizer's callbacks crashed in its first size-up.
+global_route -start_incremental
+# Slew and capacitance are repaired only where the extraction misses them: on a routed design the placement
+# estimate flags nets that the wires meet (run 32's first round: 103 nets and 12 buffers, with none on the
+# extraction).
+if {$electrical > 0} {
+    repair_design -slew_margin 20 -cap_margin 20
+}
+# No pin swaps: a swapped cell keeps its master and place, so its nets would keep wires to the wrong pins. No
+# buffer removal either: in run 32 the repair removed four buffers, whose merged nets kept wires to neither.
+repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,buffer" -skip_buffer_removal
 repair_timing -hold -hold_margin 0.0 -setup_margin $setup_target
 clock_gates_hold
 
@@ -150,6 +181,15 @@ foreach inst $changed {
         if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set nets [$net getName] $net }
     }
 }
+foreach name $merged {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set nets $name $net }
+}
+dict for {name pins} [net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+        dict set nets $name [$block findNet $name]
+    }
+}
 dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -157,7 +197,10 @@ dict for {name net} $nets {
 set removed [expr {[dict size $before] - [llength [$block getInsts]] + [llength [lsearch -all -inline -not \
     [lmap inst [$block getInsts] {dict exists $before [$inst getName]}] 1]]}]
 puts "ECO: [llength $changed] cells added, resized or moved, $removed removed, [dict size $nets] nets routed again"
-global_route -end_incremental -congestion_report_file ${reports}_congestion.rpt
+# The whole design is then routed globally again, as in the route stage, since the incremental router gives no
+# guides to the nets that the delay cells' removal changed before it started.
+global_route -end_incremental
+global_route -allow_congestion -congestion_report_file ${reports}_congestion.rpt
 
 # DETAILED ROUTE AND ANTENNAS
 detailed_route -output_drc ${reports}_drc.rpt -droute_end_iter 64 -verbose 1
