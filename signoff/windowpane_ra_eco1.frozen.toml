@@ -1,6 +1,6 @@
 # Written by eco/frozen.py from the start and final databases of the ECO (make eco1-frozen).
-# Written from the final database of run 32 (make eco1 THREADS=8 at commit 6988cff with the timing stage's path fix).
-# 1202 cells added, 1420 removed (1244 of them fill), 1 moved, 1 resized.
+# Written from the final database of run 32 (make eco1-finish THREADS=8 at commit 4c1f965).
+# 1199 cells added, 1417 removed (1238 of them fill), 2 moved, 2 resized.
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -87,64 +87,6 @@ except = [
     "FILLER_148_4174",
     "FILLER_148_4182",
     "FILLER_148_4190",
-    "FILLER_148_4198",
-    "FILLER_148_4206",
-    "FILLER_148_4214",
-    "FILLER_148_4222",
-    "FILLER_148_4230",
-    "FILLER_148_4238",
-    "FILLER_148_4246",
-    "FILLER_148_4254",
-    "FILLER_148_4262",
-    "FILLER_148_4270",
-    "FILLER_148_4278",
-    "FILLER_148_4286",
-    "FILLER_148_4294",
-    "FILLER_148_4302",
-    "FILLER_148_4310",
-    "FILLER_148_4318",
-    "FILLER_148_4326",
-    "FILLER_148_4334",
-    "FILLER_148_4342",
-    "FILLER_148_4350",
-    "FILLER_148_4358",
-    "FILLER_148_4366",
-    "FILLER_148_4374",
-    "FILLER_148_4382",
-    "FILLER_148_4390",
-    "FILLER_148_4398",
-    "FILLER_148_4406",
-    "FILLER_148_4414",
-    "FILLER_148_4422",
-    "FILLER_148_4430",
-    "FILLER_148_4438",
-    "FILLER_148_4446",
-    "FILLER_148_4454",
-    "FILLER_148_4462",
-    "FILLER_148_4470",
-    "FILLER_148_4478",
-    "FILLER_148_4486",
-    "FILLER_148_4494",
-    "FILLER_148_4502",
-    "FILLER_148_4510",
-    "FILLER_148_4518",
-    "FILLER_148_4526",
-    "FILLER_148_4534",
-    "FILLER_148_4542",
-    "FILLER_148_4550",
-    "FILLER_148_4558",
-    "FILLER_148_4566",
-    "FILLER_148_4574",
-    "FILLER_148_4582",
-    "FILLER_148_4590",
-    "FILLER_148_4598",
-    "FILLER_148_4606",
-    "FILLER_148_4614",
-    "FILLER_148_4622",
-    "FILLER_148_4630",
-    "FILLER_148_4638",
-    "FILLER_148_4646",
-    "FILLER_148_4654",
     "FILLER_149_4010",
     "FILLER_149_4018",
     "FILLER_149_4026",
@@ -522,6 +464,8 @@ except = [
     "FILLER_153_4639",
     "FILLER_153_4647",
     "FILLER_153_4655",
+    "FILLER_154_3831",
+    "FILLER_154_3839",
     "FILLER_154_3847",
     "FILLER_154_3855",
     "FILLER_154_3906",
@@ -791,7 +735,6 @@ except = [
     "FILLER_161_3882",
     "FILLER_161_3890",
     "FILLER_161_3896",
-    "FILLER_161_3900",
     "FILLER_161_3905",
     "FILLER_161_3913",
     "FILLER_161_3922",
@@ -807,9 +750,6 @@ except = [
     "FILLER_161_4048",
     "FILLER_161_4052",
     "FILLER_161_4058",
-    "FILLER_161_4084",
-    "FILLER_161_4092",
-    "FILLER_161_4094",
     "FILLER_161_4147",
     "FILLER_161_4151",
     "FILLER_161_4169",
@@ -882,7 +822,6 @@ except = [
     "FILLER_163_3980",
     "FILLER_163_3988",
     "FILLER_163_3996",
-    "FILLER_163_4064",
     "FILLER_163_4121",
     "FILLER_163_4129",
     "FILLER_163_4137",
@@ -911,7 +850,6 @@ except = [
     "FILLER_164_3917",
     "FILLER_164_3924",
     "FILLER_164_3926",
-    "FILLER_164_3931",
     "FILLER_164_4144",
     "FILLER_164_4152",
     "FILLER_164_4160",
@@ -1031,6 +969,15 @@ except = [
     "FILLER_168_4184",
     "FILLER_168_4192",
     "FILLER_168_4200",
+    "FILLER_169_1901",
+    "FILLER_169_1905",
+    "FILLER_169_3707",
+    "FILLER_169_3709",
+    "FILLER_169_3713",
+    "FILLER_169_3721",
+    "FILLER_169_3729",
+    "FILLER_169_3733",
+    "FILLER_169_3735",
     "FILLER_169_3859",
     "FILLER_169_3861",
     "FILLER_169_3866",
@@ -1074,6 +1021,9 @@ except = [
     "FILLER_170_4193",
     "FILLER_170_4201",
     "FILLER_170_4205",
+    "FILLER_171_3829",
+    "FILLER_171_3861",
+    "FILLER_171_3869",
     "FILLER_171_3881",
     "FILLER_171_3886",
     "FILLER_171_3894",
@@ -1145,6 +1095,8 @@ except = [
     "FILLER_174_4191",
     "FILLER_174_4199",
     "FILLER_174_4201",
+    "FILLER_175_3832",
+    "FILLER_175_3836",
     "FILLER_175_3924",
     "FILLER_175_3934",
     "FILLER_175_4105",
@@ -1172,6 +1124,11 @@ except = [
     "FILLER_176_4182",
     "FILLER_176_4187",
     "FILLER_176_4191",
+    "FILLER_177_3833",
+    "FILLER_177_3841",
+    "FILLER_177_3849",
+    "FILLER_177_3857",
+    "FILLER_177_3865",
     "FILLER_177_3914",
     "FILLER_177_3918",
     "FILLER_177_3920",
@@ -1267,18 +1224,55 @@ except = [
     "FILLER_182_3986",
     "FILLER_182_3994",
     "FILLER_182_4002",
-    "FILLER_192_3745",
-    "FILLER_198_3721",
-    "FILLER_198_3729",
-    "FILLER_198_3737",
+    "FILLER_185_2377",
+    "FILLER_185_2385",
+    "FILLER_186_3671",
+    "FILLER_186_3675",
+    "FILLER_186_3685",
+    "FILLER_186_3689",
+    "FILLER_187_2421",
+    "FILLER_191_1957",
+    "FILLER_192_1939",
+    "FILLER_192_1947",
+    "FILLER_192_1951",
+    "FILLER_210_3687",
+    "FILLER_210_3691",
+    "FILLER_211_3650",
+    "FILLER_211_3658",
+    "FILLER_211_3662",
+    "FILLER_271_4112",
+    "FILLER_271_4116",
+    "FILLER_271_4118",
+    "FILLER_272_4108",
+    "FILLER_272_4116",
+    "FILLER_272_4120",
+    "FILLER_274_2680",
+    "FILLER_274_2684",
+    "FILLER_274_2695",
+    "FILLER_274_3767",
+    "FILLER_274_3775",
+    "FILLER_274_3779",
+    "FILLER_275_4098",
+    "FILLER_275_4106",
+    "FILLER_275_4110",
+    "FILLER_275_4112",
+    "FILLER_276_4098",
+    "FILLER_276_4106",
     "FILLER_306_2792",
     "FILLER_306_2796",
     "FILLER_306_2798",
     "FILLER_398_4645",
     "FILLER_398_4649",
     "FILLER_398_4651",
-    "FILLER_399_3621",
-    "FILLER_399_3629",
+    "FILLER_49_2220",
+    "FILLER_49_2228",
+    "FILLER_49_2236",
+    "FILLER_49_2244",
+    "FILLER_49_2252",
+    "FILLER_49_2260",
+    "FILLER_49_2268",
+    "FILLER_49_2276",
+    "FILLER_49_2284",
     "_47574_",
     "_47575_",
     "_47576_",
@@ -1447,10 +1441,14 @@ except = [
     "_47740_",
     "_47741_",
     "_47742_",
+    "hold18365",
+    "hold18838",
     "hold18848",
+    "hold19053",
     "place11221",
     "place11222",
     "place11223",
+    "place11281",
     "place11295",
     "place13762",
     "place13865",
