@@ -1297,3 +1297,13 @@ repair sizes the weak drivers and runs with a margin of 0.15 ns, 50 ps above the
 the changed nets are timed on placement estimates until the next extraction. The rounds stop when the extraction
 of the last round's routes gives 0.1 ns of setup and no hold, slew or capacitance miss. Every start cell that the
 rounds remove or move is named in the frozen table, and cells that they add take the prefix ``eco1_``.
+
+Result (run 32). The ECO's route moved the worst path's slack to +0.0120 ns and opened a hold miss of -0.0141 ns
+at the fast corner (``cand_valid`` to ``spare_addr[11]``). Its first timing round found four delay cells on setup
+paths under 0.15 ns, ``hold18848``, ``hold18838``, ``hold19053`` and ``hold18365``, and took them out; setup
+repair sized two cells up, and hold repair put two hold buffers in, where setup keeps 0.1 ns. The second
+extraction gave setup +0.1377 ns in ``func`` and ``bist`` at the slow corner (worst endpoint the table bank 2 data
+gate, from ``bypass_way[2]``) and hold +0.0005 ns at the fast corner, so the rounds stopped there. The path from
+``cols_left[3]`` to ``order_word[5]`` no longer binds once ``hold18848`` is off it, so the weak drivers that it
+passes (``fanout15010``, ``_44802_``) were not sized: repair sizes cells only on paths under its margin. The margin
+comes from the layout, and the RTL keeps this path as it is.
