@@ -50,7 +50,7 @@ proc unchanged {inst} {
 }
 
 set violators ${reports}_electrical.rpt
-report_check_types -max_slew -max_capacitance -violators > $violators
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $violators
 set electrical 0
 set report [open $violators]
 foreach line [split [read $report] "\n"] {
@@ -65,7 +65,7 @@ close $report
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 puts "ECO extracted: setup [sta::format_time $setup_slack 4] hold [sta::format_time $hold_slack 4]\
-    slew and capacitance violations $electrical"
+    slew, capacitance and fanout violations $electrical"
 if {$setup_slack >= $setup_target * 1e-9 && $hold_slack >= 0 && $electrical == 0} {
     write_db $::env(ECO_OUTPUT)
     puts "ECO: met on the extraction, nothing repaired"
@@ -137,9 +137,10 @@ if {[dict size $delay_cells] > 0} {
 # The incremental router starts after the removal: started before it, it stopped on a net that a removal changed
 # (GRT-0703 in run 32), and without it the resizer's callbacks crashed in its first size-up.
 global_route -start_incremental
-# Slew and capacitance are repaired only where the extraction misses them: on a routed design the placement
-# estimate flags nets that the wires meet (run 32's first round: 103 nets and 12 buffers, with none on the
-# extraction).
+# Slew, capacitance and fanout are repaired only where the routed design misses them: on a routed design the
+# placement estimate flags nets that the wires meet (run 32's first round: 103 nets and 12 buffers, with none on
+# the extraction). Fanout counts too: the copied cones come from synthesis with up to ten loads on a pin, which
+# sign-off failed in run 32 once the repair was skipped.
 if {$electrical > 0} {
     repair_design -slew_margin 20 -cap_margin 20
 }
