@@ -55,7 +55,9 @@ def main():
     print(f"frozen: {len(added)} cells added, {len(removed)} removed ({len(fill)} of them fill), {len(moved)} moved, "
           f"{len(resized)} resized")
 
-    listed = [f"{arguments.prefix}_*"] + sorted(registers) + sorted(set(removed) | set(moved))
+    # Fill is no start cell to the frozen check: listing a removed fill cell fails it as an exception that matches
+    # no change (run 32: 1,238 names).
+    listed = [f"{arguments.prefix}_*"] + sorted(registers) + sorted((set(removed) | set(moved)) - set(fill))
     with open(arguments.output, "w") as out:
         out.write(f"# Written by eco/frozen.py from the start and final databases of the ECO (make eco1-frozen).\n"
                   + (f"# {arguments.note}\n" if arguments.note else "") +
