@@ -408,3 +408,13 @@ um2. Utilization is cells and macros over the core.
      - 12 router (trial 3)
      - not measured
      - not measured
+   * - ECO 1 to GDS on release 1.1's rebuilt database, three builds (:doc:`32_eco1_release`)
+     - 6988cff to d81e29a
+     - GDS; the second build's sign-off failed electrical (fanout) and frozen (fill listed), both fixed for the third
+     - +0.1377 (second build), +0.1507 (third build's second extraction)
+     - 0
+     - +0.0005 fast (second build), +0.0002 (third build)
+     - 0 (whole-design global route, congestion allowed)
+     - 0 router
+     - 910,312 (second build)
+     - 52.97% (second build)

@@ -25,16 +25,24 @@ stage places every clock gate among its registers, which took the clock insertio
 |---|---|---|---|
 | 1.0 | 69ca214 | run 24; run 28 at cc9acc0 rebuilt its final database byte for byte | run 24: `SIGNOFF FAIL`, on mutants alone; run 28: `SIGNOFF PASS`, with a step figure that left out the rebuild |
 | 1.1 | f067a14 | run 30 | `SIGNOFF OPEN windowpane_ra (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record` |
-| 1.2 (1.1 with ECO 1) | not released | run 31, trials of the ECO's stages | not run |
+| 1.2 (1.1 with ECO 1) | not released | run 32: the ECO built to GDS on release 1.1's rebuilt database | not signed off: the run of the third build was not complete at this commit (runs/32_eco1_release.rst) |
 
-Release 1.2 is in work. It is release 1.1 with one functional ECO, eco1: register 0x0F `WHOLE_STEP` gives the
-longest step of the region measured whole, list rebuild included (the specification, section ECO 1, and the
-interface specification). The RTL and test changes are patches in eco/eco1 that `make eco1-src` applies to a copy
-in build/eco1/src, so rtl/, tb/ and model/ stay release 1.1's and `make finish` still builds the 1.1 database (run
-31 rebuilt it byte for byte). `make eco1` works on that database, and signoff/windowpane_ra_eco1.toml is the ECO's
-own sign-off level with the same locked limits. So far the patched copy passes lock, design and bench (18 of 18),
-the ECO's netlist, placement and hookup stages run, and its route stage is being brought to zero violations (run
-31). Its timing rounds, which must also restore the setup margin to +0.100 ns, and its sign-off have not run.
+Release 1.2 is release 1.1 with one functional ECO, eco1: register 0x0F `WHOLE_STEP` gives the longest step of
+the region measured whole, list rebuild included (the specification, section ECO 1, and the interface
+specification). The RTL and test changes are patches in eco/eco1 that `make eco1-src` applies to a copy in
+build/eco1/src, so rtl/, tb/ and model/ stay release 1.1's and `make finish` still builds the 1.1 database (run
+32 rebuilt it byte for byte, sha256 a5d02b54cc8e). `make eco1-finish` works on that database, and
+signoff/windowpane_ra_eco1.toml is the ECO's own sign-off level with the same locked limits, a frozen table
+against the 1.1 database and goals of its own, among them setup slack of +0.100 ns.
+
+Run 32 built the ECO to GDS three times. The first build left 199 nets open, because the detailed router does not
+join new pins to a net's old wires; sign-off's parasitics check found them, and eco/check_wires.py now fails any
+ECO database with a net in pieces. The second build was whole (parasitics, slack, equivalence and the bench pass
+in sign-off) but failed electrical, on fanout of ten on 11 pins of the copied cones, and frozen, on fill cells in
+its exception list; both scripts are fixed. The third build's second extraction read setup +0.1507 ns at the slow
+corner and hold +0.0002 ns at the fast one, where release 1.1 has +0.012 ns, with seven fanout misses of nine
+loads left for its next round. Its timing rounds, GDS and sign-off run had not ended at this commit, and until
+that run passes release 1.2 is not signed off.
 
 <img src="runs/layout.png" alt="routed layout" width="360">
 
@@ -90,7 +98,7 @@ with the OpenROAD flow platform files at `$FLOW_HOME/platforms/ihp-sg13g2` (read
 | `make finish` | synthesis, floorplan, power grid, placement, clock tree, routing, the post-route ECO, fill, extraction and GDS, in build/flow (`BUILD=` another folder, `THREADS=` the thread count) |
 | `make signoff` | release 1.1 and its ECO 1 from a clean checkout to GDS, then `signoff run` on signoff/windowpane_ra.toml and signoff/windowpane_ra_eco1.toml side by side (with `SIGNOFF_ARGS`, such as `--record`), beside the project's own checks on both final databases and netlists |
 | `make eco1-src` | applies eco/eco1/rtl.patch and eco/eco1/test.patch to a copy of the sources in build/eco1/src, and writes build/eco1/design.json for the ECO's sign-off level |
-| `make eco1` | the ECO on build/flow/6_final.odb: synthesis of the patched copy, cone copy, placement, clock and scan hookup, routing and timing rounds, in build/eco1 (`make eco1-finish` adds fill, extraction and GDS) |
+| `make eco1` | the ECO on build/flow/6_final.odb: synthesis of the patched copy, cone copy, placement, clock and scan hookup, routing and timing rounds, in build/eco1 (`make eco1-finish` adds fill, extraction and GDS); the route and final stages fail when eco/check_wires.py finds a net whose wires do not join all its pins |
 | `make eco1-frozen` | rewrites signoff/windowpane_ra_eco1.frozen.toml, the ECO's frozen table, from the start database and the ECO's final one |
 | `make handoff` | the hand-off views from the final database, in build/handoff (below) |
 | `make pinout` | rewrites doc/pinout.rst from the final database |
@@ -225,3 +233,11 @@ Release 1.1 is not signed off. The first two items stand in signoff/pending with
 - The worst setup slack is +0.012 ns (run 30), against +0.192 ns in release 1.0, so any change to the flow will
   need the ECO's repair again.
 - The bench's test_modes run pulses `rst_n` in capture, which the specification's scan procedure does not use.
+- Release 1.2 (ECO 1) has no complete sign-off run yet (run 32); `make signoff` of both levels from a clean
+  checkout has not run. Its step goal is the same miss as release 1.1's, listed in signoff/pending under
+  windowpane_ra_eco1.
+- The ECO's route closes Metal5 over the macros to the global router for the whole design, and allows the
+  congestion that this adds, so that rerouted nets do not cross the macros' supply straps; the nets of release 1.1
+  keep their wires, so this decides only the changed nets' guides.
+- The frozen table's reason names the removed hold delay cells but not the two buffers that setup repair sized up
+  and legalization moved (place11281 and place11295 in run 32's second build); they are listed by name.
