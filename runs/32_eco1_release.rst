@@ -124,7 +124,24 @@ Third build (commit d81e29a):
      - +0.0002
      - 7 (fanout of 9 on ``fanout15329``, ``fanout15707``, ``eco_drive_5_3_eco_1_7218723`` and a wire buffer of
        round 1)
-     - repair again
+     - the wire buffer's net repaired; 3 cells added, resized or moved, 3 removed, 2 nets routed again
+   * - 3
+     - +0.1507
+     - +0.0002
+     - 3
+     - none: repair_design changes nothing
+   * - 4
+     - +0.1507
+     - +0.0002
+     - 3
+     - none; the rounds end at their limit of four
+
+The three misses left are not misses to sign-off, whose electrical check passes 37 of 37 on this database: one
+net counts four antenna diodes as loads, which sign-off sets aside, and two are scan-enable nets of release 1.1
+with nine loads, which sign-off passes with ``scan_en`` held constant in every mode. Commit d29929b leaves the
+diodes out of the round's count (a probe copy of the round on round 3's database then counts 2); the scan-enable
+nets still keep the rounds going to their last. Finish, the check of all nets (``check wires: 0 of 44753 nets in
+pieces``), extraction and GDS followed; the build ended at 02:58, 57 minutes after it started at round 1.
 
 Worst paths on the flow's extraction before the first round (eco/timing.tcl's report, slow corner)::
 
@@ -132,7 +149,8 @@ Worst paths on the flow's extraction before the first round (eco/timing.tcl's re
              through fanout15010 (buf_1, 8 loads, 0.58 ns edge), hold18848 (dlygate4sd3_1, 0.67 ns),
              _44802_ (nand2_1, 74 fF, 0.70 ns edge)
 
-and after the second extraction of the second build (the third build's is of the same kind)::
+and after the second extraction of the second build (the third build's, and sign-off's, read +0.1507 ns on the
+same endpoint, then +0.1706 ns on the second)::
 
     +0.1377  u_core.u_table.u_update.bypass_way[2] -> u_core.u_table.u_bank2.g_din.u_din_gate.u_cell
     +0.1705  u_core.u_analysis.u_stream.queue_read[1] -> ...u_col_update.g_column_address.p1_lane[2]
@@ -141,42 +159,82 @@ and after the second extraction of the second build (the third build's is of the
 The weak drivers on release 1.1's worst path (``fanout15010``, ``_44802_``) were not sized: with ``hold18848``
 off it, that path is no longer under the repair's margin, and repair sizes cells only on paths under it.
 
+The third build's final database against release 1.1's, as eco/frozen.py counts them (``make eco1-frozen``,
+commit 3f95e78): 1,305 cells added, 1,509 removed (1,330 of them fill), 2 moved and 2 resized.
+
 runs/eco1_cells.png shows the second build's new cells (orange) in their window of 492 by 245 um south of the
 column list macro (red outline); the band to the east is fill that came back under new names, since a new cell
-shifts the fill of the rest of its row. runs/layout_eco1.png is the second build's GDS.
+shifts the fill of the rest of its row. runs/layout_eco1.png is the second build's GDS. Neither was drawn again
+from the third build, which differs from the second in its timing round's buffers.
 
 Sign-off
 --------
 
-The third build's sign-off run (``signoff run signoff/windowpane_ra_eco1.toml -j 12 --record``) had not ended when
-this record was committed. Release 1.1's level was not run again in this run: its database is byte for byte the
-one that run 31 signed off (``SIGNOFF OPEN windowpane_ra (not signed off): 29 passed; open: goals``).
+``signoff run signoff/windowpane_ra_eco1.toml -j 14 --record`` on the third build started at 02:58. At the time of
+this record its log read (notes left out)::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 12 s
+    PASS  structure    6 of 6 items passed, 53 s
+    PASS  placement    3 of 3 items passed, 241 s
+    PASS  bench        18 of 18 items passed, 257 s
+    PASS  parasitics   3 of 3 items passed, 270 s
+    PASS  electrical   37 of 37 items passed, 275 s
+    PASS  antenna      1 of 1 items passed, 276 s
+    PASS  slack        72 of 72 items passed, 300 s
+    PASS  corners      18 of 18 items passed, 317 s
+    PASS  crossings    11 of 11 items passed, 348 s
+    PASS  equiv        6 of 6 items passed, 366 s
+    PASS  grid         11 of 11 items passed, 377 s
+    PASS  frozen       11 of 11 items passed, 506 s
+    PASS  coverage     3 of 3 items passed, 507 s
+    PASS  macros       19 of 19 items passed, 521 s
+    PASS  exceptions   3 of 3 items passed, 533 s
+    PASS  clocks       29 of 29 items passed, 534 s
+    PASS  constrained  33 of 33 items passed, 534 s
+    PASS  sdc          41 of 41 items passed, 535 s
+    PASS  routing      4 of 4 items passed, 1089 s
+    PASS  gatesim      24 of 24 items passed, 1521 s
+
+Sign-off's setup slack at the slow corner in ``func`` is +0.1507 ns (bank 2 data gate from ``bypass_way[2]``),
+against +0.012 ns for release 1.1. Mutants, rtl, power, ir, DRC, LVS, goals and record had not ended; the goals
+check will read the step goal's miss, which stands in signoff/pending under windowpane_ra_eco1. Release 1.1's
+level was not run again in this run: its database is byte for byte the one whose run in run 31 gave
+``SIGNOFF OPEN windowpane_ra (not signed off): 29 passed; open: goals``.
 
 Project checks on the ECO database
 ----------------------------------
 
-On the second build's final database (``make layout-checks LAYOUT_DB=build/eco1/6_final.odb LAYOUT_DIR=build/eco1``,
-the chain check with ``--chains-only`` and ``make scan-flush`` with ``NETLIST_DB=build/eco1/6_final.odb``)::
+On the third build's final database, beside its sign-off run (``make ir-drop``, ``make layout-checks`` and the
+chain check with ``NETLIST_DB=build/eco1/6_final.odb``, ``LAYOUT_DB=build/eco1/6_final.odb``)::
 
+    IR DROP PASS: worst 0.39% at 1.25 times against 2% per rail, recount and shift, each rail fed from its 6 core supply pads
     ok    core_clk at slow: insertion delay 1.81 to 3.08 ns, limit 3.5 ns
     ok    core_clk at fast: insertion delay 0.79 to 1.54 ns, limit 3.5 ns
-    ok    1885 hold buffers, 30585 um2, 3.36% of 910312 um2 of standard cells, limit 8.0%
-    ok    utilization 52.97% (910312 um2 of cells, 1735332 um2 of macros, core 2235.8 x 2234.0 um), target 52.0% within 1.0 point
-    ok    core_clk at slow: 45 port registers, worst 0.379 ns from the mean 2.281 ns (res_data_out[6]$_DFF_PN0_/CLK), limit 0.500 ns
-    ok    0 of 44661 routed signal nets have wires above Metal5
+    ok    1885 hold buffers, 30585 um2, 3.36% of 910526 um2 of standard cells, limit 8.0%
+    ok    utilization 52.97% (910526 um2 of cells, 1735332 um2 of macros, core 2235.8 x 2234.0 um), target 52.0% within 1.0 point
+    ok    core_clk at slow: 45 port registers, worst 0.382 ns from the mean 2.281 ns (res_data_out[6]$_DFF_PN0_/CLK), limit 0.500 ns
+    ok    0 of 44679 routed signal nets have wires above Metal5
     ok    chain 2 holds 2050 flip-flops, 25.4% of them, 24 to 26% planned
     ok    8069 of 8069 scan flip-flops on a chain
     check_floorplan: 0 failed
 
-The scan flush passed on that build's netlist. The BIST, four-state and IR runs were stopped with its sign-off,
-and run on the third build beside its sign-off. ``make handoff HANDOFF_DB=build/eco1/6_final.odb`` wrote every
-hand-off view from the second build's database.
+runs/ir_and_hold.txt is now this database's record (commit a5b2d99): hold is met in every mode at both corners.
+On the second build's netlist the scan flush passed (``SCAN FLUSH PASS: 8069 flops on 4 chains``, chains
+2068/1954/2050/1997); the scan flush, BIST and four-state runs on the third build's netlist were running when this
+record was committed. ``make handoff HANDOFF_DB=build/eco1/6_final.odb`` wrote every hand-off view from the second
+build's database, not yet from the third's.
+
+CI of commit 7b0c6dd (``.ci/run`` in a clean clone with an empty HOME, ``THREADS=4``, beside the third build):
+``ci: 9 passed, 0 failed``.
 
 What was not run
 ----------------
 
-- The third build's sign-off run and own checks, at the time of this record.
+- The end of the third build's sign-off run (mutants, rtl, power, ir, DRC, LVS, goals, record) and its netlist
+  runs (scan flush, BIST, four-state), at the time of this record.
 - ``make signoff`` of both levels from a clean checkout, which takes about five hours (flow, ECO and the two
   sign-off runs).
 - ``make pinout`` on the ECO database: the ECO keeps pins, pin order and ports, which the frozen check holds.
-- CI of the commits of this run.
+- A build with commit d29929b's fanout count.

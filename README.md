@@ -25,7 +25,7 @@ stage places every clock gate among its registers, which took the clock insertio
 |---|---|---|---|
 | 1.0 | 69ca214 | run 24; run 28 at cc9acc0 rebuilt its final database byte for byte | run 24: `SIGNOFF FAIL`, on mutants alone; run 28: `SIGNOFF PASS`, with a step figure that left out the rebuild |
 | 1.1 | f067a14 | run 30 | `SIGNOFF OPEN windowpane_ra (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record` |
-| 1.2 (1.1 with ECO 1) | not released | run 32: the ECO built to GDS on release 1.1's rebuilt database | not signed off: the run of the third build was not complete at this commit (runs/32_eco1_release.rst) |
+| 1.2 (1.1 with ECO 1) | not released | run 32: the ECO built to GDS on release 1.1's rebuilt database | not signed off: the third build's run had passed 23 checks and not ended at this commit (runs/32_eco1_release.rst) |
 
 Release 1.2 is release 1.1 with one functional ECO, eco1: register 0x0F `WHOLE_STEP` gives the longest step of
 the region measured whole, list rebuild included (the specification, section ECO 1, and the interface
@@ -37,12 +37,14 @@ against the 1.1 database and goals of its own, among them setup slack of +0.100 
 
 Run 32 built the ECO to GDS three times. The first build left 199 nets open, because the detailed router does not
 join new pins to a net's old wires; sign-off's parasitics check found them, and eco/check_wires.py now fails any
-ECO database with a net in pieces. The second build was whole (parasitics, slack, equivalence and the bench pass
-in sign-off) but failed electrical, on fanout of ten on 11 pins of the copied cones, and frozen, on fill cells in
-its exception list; both scripts are fixed. The third build's second extraction read setup +0.1507 ns at the slow
-corner and hold +0.0002 ns at the fast one, where release 1.1 has +0.012 ns, with seven fanout misses of nine
-loads left for its next round. Its timing rounds, GDS and sign-off run had not ended at this commit, and until
-that run passes release 1.2 is not signed off.
+ECO database with a net in pieces. The second build was whole but failed electrical, on fanout of ten on 11 pins of
+the copied cones, and frozen, on fill cells in its exception list; both scripts are fixed. On the third build,
+sign-off's setup slack is +0.1507 ns at the slow corner (release 1.1: +0.012 ns; the ECO's goal: +0.100 ns), and
+its run had passed 23 checks, among them slack, electrical, frozen, parasitics, equiv, bench and gatesim, with
+mutants, DRC, LVS, power, ir, goals and record not yet ended when this was committed (runs/32_eco1_release.rst).
+The goals check will read the step goal's miss, which stands in signoff/pending for this level too. The IR drop
+of the ECO database is 0.39% at 1.25 times and hold is met in every mode (runs/ir_and_hold.txt, now this
+database's record). Until the sign-off run ends without a failure, release 1.2 is not signed off.
 
 <img src="runs/layout.png" alt="routed layout" width="360">
 
@@ -240,4 +242,8 @@ Release 1.1 is not signed off. The first two items stand in signoff/pending with
   congestion that this adds, so that rerouted nets do not cross the macros' supply straps; the nets of release 1.1
   keep their wires, so this decides only the changed nets' guides.
 - The frozen table's reason names the removed hold delay cells but not the two buffers that setup repair sized up
-  and legalization moved (place11281 and place11295 in run 32's second build); they are listed by name.
+  and legalization moved; they are listed by name.
+- The ECO's timing rounds count two scan-enable nets of release 1.1 with nine loads as fanout misses, which
+  sign-off passes with `scan_en` held constant, so the rounds run to their limit of four (run 32).
+- runs/ir_and_hold.txt is now the ECO database's record; release 1.1's figures, the same to the shown digits
+  for IR drop, are in its history at commit 5649b49.
