@@ -196,9 +196,14 @@ this record its log read (notes left out)::
     PASS  sdc          41 of 41 items passed, 535 s
     PASS  routing      4 of 4 items passed, 1089 s
     PASS  gatesim      24 of 24 items passed, 1521 s
+    PASS  power        4 of 4 items passed, 2302 s
+    PASS  mutants      2 of 2 items passed, 2635 s
+            note: all: 80.0% by the design's own bench alone, which is what binds at a release
+    PASS  ir           2 of 2 items passed, 2658 s
+    PASS  rtl          6 of 6 items passed, 2740 s
 
 Sign-off's setup slack at the slow corner in ``func`` is +0.1507 ns (bank 2 data gate from ``bypass_way[2]``),
-against +0.012 ns for release 1.1. Mutants, rtl, power, ir, DRC, LVS, goals and record had not ended; the goals
+against +0.012 ns for release 1.1. DRC, LVS, goals and record had not ended; the goals
 check will read the step goal's miss, which stands in signoff/pending under windowpane_ra_eco1. Release 1.1's
 level was not run again in this run: its database is byte for byte the one whose run in run 31 gave
 ``SIGNOFF OPEN windowpane_ra (not signed off): 29 passed; open: goals``.
@@ -221,9 +226,14 @@ chain check with ``NETLIST_DB=build/eco1/6_final.odb``, ``LAYOUT_DB=build/eco1/6
     check_floorplan: 0 failed
 
 runs/ir_and_hold.txt is now this database's record (commit a5b2d99): hold is met in every mode at both corners.
-On the second build's netlist the scan flush passed (``SCAN FLUSH PASS: 8069 flops on 4 chains``, chains
-2068/1954/2050/1997); the scan flush, BIST and four-state runs on the third build's netlist were running when this
-record was committed. ``make handoff HANDOFF_DB=build/eco1/6_final.odb`` wrote every hand-off view from the second
+On the third build's netlist (``make scan-flush``, ``make bist-netlist`` and ``make xcheck`` with
+``NETLIST_DIR=build/eco1/netlist``)::
+
+    SCAN FLUSH PASS: 8069 flops on 4 chains, 459 bits out after each chain's length, every flop checked after the hand-over, the capture and 64 unload shifts (chains 2068/1954/2050/1997, ...)
+    BIST NETLIST PASS: all ten macros pass, and only macro 6 fails with its fault injected (...)
+    XCHECK PASS: no control output unknown in 3261 checks over 16405 ns after reset (...)
+
+The second build's netlist had passed the scan flush too. ``make handoff HANDOFF_DB=build/eco1/6_final.odb`` wrote every hand-off view from the second
 build's database, not yet from the third's.
 
 CI of commit 7b0c6dd (``.ci/run`` in a clean clone with an empty HOME, ``THREADS=4``, beside the third build):
@@ -232,8 +242,7 @@ CI of commit 7b0c6dd (``.ci/run`` in a clean clone with an empty HOME, ``THREADS
 What was not run
 ----------------
 
-- The end of the third build's sign-off run (mutants, rtl, power, ir, DRC, LVS, goals, record) and its netlist
-  runs (scan flush, BIST, four-state), at the time of this record.
+- The end of the third build's sign-off run (DRC, LVS, goals, record), at the time of this record.
 - ``make signoff`` of both levels from a clean checkout, which takes about five hours (flow, ECO and the two
   sign-off runs).
 - ``make pinout`` on the ECO database: the ECO keeps pins, pin order and ports, which the frozen check holds.
