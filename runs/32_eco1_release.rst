@@ -234,7 +234,9 @@ On the third build's netlist (``make scan-flush``, ``make bist-netlist`` and ``m
     XCHECK PASS: no control output unknown in 3261 checks over 16405 ns after reset (...)
 
 The second build's netlist had passed the scan flush too. ``make handoff HANDOFF_DB=build/eco1/6_final.odb`` wrote every hand-off view from the second
-build's database, not yet from the third's.
+build's database. On the third build it was stopped before it wrote anything: after commit d29929b changed
+eco/timing.tcl, the hand-off target began to rebuild the ECO's rounds under the running sign-off, and was stopped
+before the final database or GDS changed.
 
 CI of commit 7b0c6dd (``.ci/run`` in a clean clone with an empty HOME, ``THREADS=4``, beside the third build):
 ``ci: 9 passed, 0 failed``.
