@@ -201,9 +201,10 @@ this record its log read (notes left out)::
             note: all: 80.0% by the design's own bench alone, which is what binds at a release
     PASS  ir           2 of 2 items passed, 2658 s
     PASS  rtl          6 of 6 items passed, 2740 s
+    PASS  lvs          27 of 27 items passed, 3963 s
 
 Sign-off's setup slack at the slow corner in ``func`` is +0.1507 ns (bank 2 data gate from ``bypass_way[2]``),
-against +0.012 ns for release 1.1. DRC, LVS, goals and record had not ended; the goals
+against +0.012 ns for release 1.1. DRC, goals and record had not ended; the goals
 check will read the step goal's miss, which stands in signoff/pending under windowpane_ra_eco1. Release 1.1's
 level was not run again in this run: its database is byte for byte the one whose run in run 31 gave
 ``SIGNOFF OPEN windowpane_ra (not signed off): 29 passed; open: goals``.
@@ -244,7 +245,7 @@ CI of commit 7b0c6dd (``.ci/run`` in a clean clone with an empty HOME, ``THREADS
 What was not run
 ----------------
 
-- The end of the third build's sign-off run (DRC, LVS, goals, record), at the time of this record.
+- The end of the third build's sign-off run (DRC, goals, record), at the time of this record.
 - ``make signoff`` of both levels from a clean checkout, which takes about five hours (flow, ECO and the two
   sign-off runs).
 - ``make pinout`` on the ECO database: the ECO keeps pins, pin order and ports, which the frozen check holds.

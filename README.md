@@ -25,7 +25,7 @@ stage places every clock gate among its registers, which took the clock insertio
 |---|---|---|---|
 | 1.0 | 69ca214 | run 24; run 28 at cc9acc0 rebuilt its final database byte for byte | run 24: `SIGNOFF FAIL`, on mutants alone; run 28: `SIGNOFF PASS`, with a step figure that left out the rebuild |
 | 1.1 | f067a14 | run 30 | `SIGNOFF OPEN windowpane_ra (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record` |
-| 1.2 (1.1 with ECO 1) | not released | run 32: the ECO built to GDS on release 1.1's rebuilt database | not signed off: the third build's run had passed 27 checks and not ended at this commit (runs/32_eco1_release.rst) |
+| 1.2 (1.1 with ECO 1) | not released | run 32: the ECO built to GDS on release 1.1's rebuilt database | not signed off: the third build's run had passed 28 checks and not ended at this commit (runs/32_eco1_release.rst) |
 
 Release 1.2 is release 1.1 with one functional ECO, eco1: register 0x0F `WHOLE_STEP` gives the longest step of
 the region measured whole, list rebuild included (the specification, section ECO 1, and the interface
@@ -40,8 +40,8 @@ join new pins to a net's old wires; sign-off's parasitics check found them, and 
 ECO database with a net in pieces. The second build was whole but failed electrical, on fanout of ten on 11 pins of
 the copied cones, and frozen, on fill cells in its exception list; both scripts are fixed. On the third build,
 sign-off's setup slack is +0.1507 ns at the slow corner (release 1.1: +0.012 ns; the ECO's goal: +0.100 ns), and
-its run had passed 27 checks, among them slack, electrical, frozen, parasitics, equiv, rtl, bench, gatesim and
-mutants, with DRC, LVS, goals and record not yet ended when this was committed (runs/32_eco1_release.rst). The
+its run had passed 28 checks, among them slack, electrical, frozen, parasitics, equiv, rtl, LVS, bench, gatesim
+and mutants, with DRC, goals and record not yet ended when this was committed (runs/32_eco1_release.rst). The
 scan flush, BIST and four-state runs pass on its netlist.
 The goals check will read the step goal's miss, which stands in signoff/pending for this level too. The IR drop
 of the ECO database is 0.39% at 1.25 times and hold is met in every mode (runs/ir_and_hold.txt, now this
