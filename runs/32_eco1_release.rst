@@ -204,7 +204,7 @@ this record its log read (notes left out)::
     PASS  lvs          27 of 27 items passed, 3963 s
 
 Sign-off's setup slack at the slow corner in ``func`` is +0.1507 ns (bank 2 data gate from ``bypass_way[2]``),
-against +0.012 ns for release 1.1. DRC, goals and record had not ended; the goals
+against +0.012 ns for release 1.1. DRC, goals and record had not ended (at 04:32 every DRC deck run of the check had ended but one, started at 03:39, and the check had given no verdict); the goals
 check will read the step goal's miss, which stands in signoff/pending under windowpane_ra_eco1. Release 1.1's
 level was not run again in this run: its database is byte for byte the one whose run in run 31 gave
 ``SIGNOFF OPEN windowpane_ra (not signed off): 29 passed; open: goals``.
