@@ -51,34 +51,12 @@ proc unchanged {inst} {
 
 set violators ${reports}_electrical.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $violators
-# Sign-off sets antenna diodes aside in the fanout count, and STA counts them: in run 32, a driver of release 1.1
-# with eight loads and four diodes read as fanout 9, which no repair changes, and kept the rounds going. Two
-# scan-enable nets of release 1.1 with nine loads each still count here, where sign-off, which holds scan_en
-# constant in every mode, passes them (run 32); they too keep the rounds going to the last.
-proc fanout_without_diodes {pin_name} {
-    set iterm [[ord::get_db_block] findITerm $pin_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return -1 }
-    set count 0
-    foreach other [[$iterm getNet] getITerms] {
-        if {$other eq $iterm || ![$other isInputSignal]} continue
-        if {[[[$other getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
-        incr count
-    }
-    return $count
-}
 set electrical 0
-set section ""
 set report [open $violators]
 foreach line [split [read $report] "\n"] {
-    if {[regexp {^max (slew|capacitance|fanout)} $line -> section]} continue
-    if {![regexp {^(\S+)\s+(\S+)\s.*\(VIOLATED\)} $line -> name limit]} continue
+    if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} continue
     set owner [find_object Inst [join [lrange [split $name /] 0 end-1] /]]
     if {$owner ne "NULL" && [[$owner getMaster] isPad]} continue
-    if {$section eq "fanout"} {
-        set loads [fanout_without_diodes [string map {\\ ""} $name]]
-        if {$loads < 0} { set loads [fanout_without_diodes $name] }
-        if {$loads >= 0 && $loads <= $limit} continue
-    }
     incr electrical
 }
 close $report
