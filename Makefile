@@ -388,8 +388,11 @@ ECO1_FROZEN_NOTE ?=
 ECO1_FROZEN_REASON := ECO 1 adds the 27 flip-flops of the whole-step register (u_core.u_analysis.u_seq.whole_open, \
     whole_count and u_core.stat_whole_step), five leaf clock buffers for them, and the cells named eco1_*, which are \
     the copied cones, the timing repair and fill. It removes the read multiplexer cells of spi_read_data that the \
-    copied cone replaces and nothing else reads, the fill cells where new cells sit, and the hold delay cells that \
-    the timing rounds take off setup paths. The new flip-flops are new sinks of the group 2 clock tree.
+    copied cone replaces and nothing else reads, with the three buffers that fed only them (place11221 to \
+    place11223), the fill cells where new cells sit, and the hold delay cells that \
+    the timing rounds take off setup paths. The timing rounds size up two buffers of release 1.1 on setup paths \
+    (place11281 and place11295, sg13g2_buf_2 to sg13g2_buf_4), which legalization then moves by under 5 um. The new \
+    flip-flops are new sinks of the group 2 clock tree.
 .PHONY: eco1-frozen
 eco1-frozen:
 	openroad -python -exit eco/frozen.py $(BUILD)/6_final.odb $(ECO1_FROZEN_DB) signoff/windowpane_ra_eco1.frozen.toml \

@@ -1,11 +1,11 @@
 # Written by eco/frozen.py from the start and final databases of the ECO (make eco1-frozen).
-# Written from the final database of run 32 (make eco1-finish THREADS=8 at commit 7b0c6dd).
+# Written from the final database of run 32's third build (make eco1-finish THREADS=8 with the ECO scripts of commit d81e29a; sha256 af1e613a8f3b).
 # 1305 cells added, 1509 removed (1330 of them fill), 2 moved, 2 resized.
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "ECO 1 adds the 27 flip-flops of the whole-step register (u_core.u_analysis.u_seq.whole_open, whole_count and u_core.stat_whole_step), five leaf clock buffers for them, and the cells named eco1_*, which are the copied cones, the timing repair and fill. It removes the read multiplexer cells of spi_read_data that the copied cone replaces and nothing else reads, the fill cells where new cells sit, and the hold delay cells that the timing rounds take off setup paths. The new flip-flops are new sinks of the group 2 clock tree."
+reason = "ECO 1 adds the 27 flip-flops of the whole-step register (u_core.u_analysis.u_seq.whole_open, whole_count and u_core.stat_whole_step), five leaf clock buffers for them, and the cells named eco1_*, which are the copied cones, the timing repair and fill. It removes the read multiplexer cells of spi_read_data that the copied cone replaces and nothing else reads, with the three buffers that fed only them (place11221 to place11223), the fill cells where new cells sit, and the hold delay cells that the timing rounds take off setup paths. The timing rounds size up two buffers of release 1.1 on setup paths (place11281 and place11295, sg13g2_buf_2 to sg13g2_buf_4), which legalization then moves by under 5 um. The new flip-flops are new sinks of the group 2 clock tree."
 except = [
     "eco1_*",
     "u_core.stat_whole_step\\[0\\]$_DFFE_PN0P_",
