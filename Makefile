@@ -188,10 +188,12 @@ layout-picture: $(BUILD)/6_final.gds
 # PINOUT
 # doc/pinout.rst is written by scripts/pinout.py from the final database, which is read and never remade here. The
 # script fails when its mode table and the database's ports disagree, and must do so on both cases in
-# tests/cases/pinout/.
+# tests/cases/pinout/. PINOUT_DB=build/eco1/6_final.odb writes release 1.2's, which differs from release 1.1's only
+# in its first line, since the ECO keeps the pads, pins and pin order.
+PINOUT_DB ?= $(BUILD)/6_final.odb
 .PHONY: pinout pinout-bad
 pinout:
-	openroad -python -exit scripts/pinout.py $(BUILD)/6_final.odb doc/pinout.rst
+	openroad -python -exit scripts/pinout.py $(PINOUT_DB) doc/pinout.rst
 
 pinout-bad:
 	for case in missing_port extra_port; do \

@@ -104,7 +104,7 @@ with the OpenROAD flow platform files at `$FLOW_HOME/platforms/ihp-sg13g2` (read
 | `make eco1` | the ECO on build/flow/6_final.odb: synthesis of the patched copy, cone copy, placement, clock and scan hookup, routing and timing rounds, in build/eco1 (`make eco1-finish` adds fill, extraction and GDS); the route and final stages fail when eco/check_wires.py finds a net whose wires do not join all its pins |
 | `make eco1-frozen` | rewrites signoff/windowpane_ra_eco1.frozen.toml, the ECO's frozen table, from the start database and the ECO's final one |
 | `make handoff` | the hand-off views from the final database, in build/handoff (below) |
-| `make pinout` | rewrites doc/pinout.rst from the final database |
+| `make pinout` | rewrites doc/pinout.rst from the final database (`PINOUT_DB=build/eco1/6_final.odb` for release 1.2's, which differs only in its first line) |
 | `make layout-checks`, `make scan-flush`, `make bist-netlist`, `make xcheck`, `make ir-drop` | the project's own checks (each has a `-bad` target that runs it on a faulty input and must fail) |
 | `make ingress-latency` | the ingress latency test on the RTL (`make ingress-latency-bad` sets its limit to 5 edges and must fail) |
 | `make step-time` | the bench with `+whole_steps` on the cases full_list, refill_full_lists, workload and rows_packed_late: every uncontended step measured in full, list rebuild included, against 1,100 cycles; one line a case, then `STEP TIME PASS` or `STEP TIME FAIL`. It fails today on the three steps with a rebuild (the open item below) and is not part of CI |
