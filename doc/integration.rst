@@ -38,11 +38,12 @@ Every edge has three core supply pads, and the core ring on TopMetal1 and TopMet
 pad supply pairs sit on the north and east edges, beside the outputs of the fail-record and result ports.
 
 - The chip's static IR-drop limit is 2% per rail at 1.25 times the larger workload. On the final database of
-  run 30 (``make ir-drop``, runs/ir_and_hold.txt) the recount sweep gives 0.39% on both rails and scan shift 0.19%
-  on each, each rail fed from its six core pads.
+  release 1.2 (run 32, ``make ir-drop``, runs/ir_and_hold.txt) the recount sweep gives 0.39% on both rails and
+  scan shift 0.19% on each, each rail fed from its six core pads; release 1.1's database (run 30) gave the same
+  figures to these digits.
 - The drop of the package and the board adds to the chip's own, so the board must budget it on its side.
-- BIST runs all ten macros at once and draws 70.3 mW at the slow corner, against 37.8 mW for the
-  recount sweep (run 30). Its drop on the chip is 0.49% on ``VDD`` and 0.45% on ``VSS`` at 1.25 times, a figure
+- BIST runs all ten macros at once and draws 70.5 mW at the slow corner, against 38.0 mW for the
+  recount sweep (release 1.2, run 32; 70.3 and 37.8 mW in release 1.1, run 30). Its drop on the chip is 0.49% on ``VDD`` and 0.45% on ``VSS`` at 1.25 times, a figure
   for sizing the test head's supply and not a limit.
 
 Bring-up and reset
@@ -119,8 +120,10 @@ them as data. Sign-off of run 30 times them so in shift and capture, with every 
 both corners.
 
 Each scan group holds a quarter of the flip-flops, 24% to 26% by the specification. The chains of release 1.1 hold
-2,068, 1,954, 2,023 and 1,997 flip-flops (run 30), so a pattern takes 2,068 shift cycles, and at each of the four
-shift edges a quarter of the flip-flops switch.
+2,068, 1,954, 2,023 and 1,997 flip-flops (run 30). Release 1.2 adds the 27 flip-flops of ``WHOLE_STEP`` to chain 2,
+which then holds 2,050 (run 32), so a pattern still takes 2,068 shift cycles, and at each of the four shift edges a
+quarter of the flip-flops switch. A tester's scan patterns of release 1.1 do not fit release 1.2: chain 2 is 27
+flip-flops longer.
 
 Board assumptions
 -----------------
