@@ -383,6 +383,12 @@ $(ECO1)/6_final.gds: $(ECO1)/6_gds.inputs
 	klayout -zz -r flow/stream.py -rd routed=$(ECO1)/6_final.def -rd seal_ring=$(ECO1)/6_sealring.gds \
 	    -rd output=$@ -rd design=$(DESIGN_TOP) > $(ECO1)/6_stream.log 2>&1
 
+# The ECO's pictures: its new cells in their window (eco/picture.py, from the final database) and its GDS.
+.PHONY: eco1-pictures
+eco1-pictures:
+	openroad -python -exit eco/picture.py $(ECO1)/6_final.odb $(ECO1)/1_cones.json runs/eco1_cells.png --prefix eco1
+	klayout -zz -r flow/layout_picture.py -rd layout=$(ECO1)/6_final.gds -rd picture=runs/layout_eco1.png
+
 # The frozen table of the ECO's sign-off configuration, written from the start and final databases. It is
 # committed, so the command holds the next build of the ECO to what this one removed and moved.
 ECO1_FROZEN_DB ?= $(ECO1)/6_final.odb
