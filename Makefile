@@ -197,7 +197,7 @@ pinout:
 
 pinout-bad:
 	for case in missing_port extra_port; do \
-	    if openroad -python -exit scripts/pinout.py $(BUILD)/6_final.odb /dev/null \
+	    if openroad -python -exit scripts/pinout.py $(PINOUT_DB) /dev/null \
 	        --edit tests/cases/pinout/$$case.json; then \
 	        echo "pinout passed tests/cases/pinout/$$case.json"; exit 1; fi; \
 	    echo "pinout failed on tests/cases/pinout/$$case.json, as it must"; \
