@@ -418,3 +418,13 @@ um2. Utilization is cells and macros over the core.
      - 0 router
      - 910,312 (second build)
      - 52.97% (second build)
+   * - release 1.2: sign-off of ECO 1's database, and make signoff of both levels from a clean checkout (:doc:`33_release_1_2`)
+     - ecb97ce (sign-off of the ECO), b95abd6 (make signoff)
+     - full sign-off of the ECO: SIGNOFF OPEN (29 passed, goals open on the step goal)
+     - +0.1507 func (sign-off)
+     - 0 (sign-off)
+     - +0.0002 fast (sign-off)
+     - 0 (whole-design global route, congestion allowed)
+     - 0 router; sign-off DRC 3 of 3
+     - 910,526
+     - 52.97%

@@ -25,7 +25,7 @@ stage places every clock gate among its registers, which took the clock insertio
 |---|---|---|---|
 | 1.0 | 69ca214 | run 24; run 28 at cc9acc0 rebuilt its final database byte for byte | run 24: `SIGNOFF FAIL`, on mutants alone; run 28: `SIGNOFF PASS`, with a step figure that left out the rebuild |
 | 1.1 | f067a14 | run 30 | `SIGNOFF OPEN windowpane_ra (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record` |
-| 1.2 (1.1 with ECO 1) | not released | run 32: the ECO built to GDS on release 1.1's rebuilt database | not signed off: the third build's run had passed 28 checks and not ended at this commit (runs/32_eco1_release.rst) |
+| 1.2 (1.1 with ECO 1) | not released | run 32 built the ECO; run 33 signed it off | run 33: `SIGNOFF OPEN windowpane_ra_eco1 (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record` (runs/33_release_1_2.rst); make signoff of both levels from a clean checkout still running at this commit |
 
 Release 1.2 is release 1.1 with one functional ECO, eco1: register 0x0F `WHOLE_STEP` gives the longest step of
 the region measured whole, list rebuild included (the specification, section ECO 1, and the interface
