@@ -226,7 +226,9 @@ several corners loaded write_timing_model gives every view the slow clock-to-out
 sign-off extracts, with the kit's OpenRCX rules and the resistance of each via cut, and its capacitance is scaled
 to 1.12 times nominal at the slow corner and 0.88 times at the fast one, with resistance left nominal.
 
-``make handoff`` wrote every view above from the final database of run 30, release 1.1 (build/handoff).
+``make handoff HANDOFF_DB=build/eco1/6_final.odb`` wrote every view above from the final database of release 1.2,
+the ECO's (run 33, sha256 af1e613a8f3b, build/handoff); run 30 had written release 1.1's. The pads, pins and their
+order are the same in both releases (the frozen check's ports, pins and pin_order items, run 33).
 
 Open items
 ----------
