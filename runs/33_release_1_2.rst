@@ -116,4 +116,9 @@ B. make signoff from a clean checkout
 -------------------------------------
 
 The clone's flow rebuilt release 1.1's final database at 06:48, byte for byte the release's (sha256
-a5d02b54cc8e), and went on to the ECO.
+a5d02b54cc8e), and its GDS at 07:00. The ECO then ran from 07:00: its timing rounds read the same figures as run
+32's third build (setup +0.0120, +0.1507, +0.1507, +0.1507 ns slow and hold -0.0141, +0.0002 ns fast on their
+extractions, with 49, 7, 3 and 3 slew, capacitance and fanout report lines), and its final database at 07:59 is
+byte for byte the third build's (sha256 af1e613a8f3b), the database that run A signed off and that the frozen
+table was written from. Its GDS followed at 08:10 (the GDS files carry the time they were written, so their
+checksums differ between builds). The two sign-off runs and the own checks started then.
