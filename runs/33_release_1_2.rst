@@ -122,3 +122,97 @@ extractions, with 49, 7, 3 and 3 slew, capacitance and fanout report lines), and
 byte for byte the third build's (sha256 af1e613a8f3b), the database that run A signed off and that the frozen
 table was written from. Its GDS followed at 08:10 (the GDS files carry the time they were written, so their
 checksums differ between builds). The two sign-off runs and the own checks started then.
+
+The project's own checks in the same ``make signoff``, on both final databases and their netlists (release 1.1
+first, then ECO 1; lines as printed, paths cut)::
+
+    ok    core_clk at slow: insertion delay 1.78 to 3.08 ns, limit 3.5 ns
+    ok    core_clk at fast: insertion delay 0.78 to 1.54 ns, limit 3.5 ns
+    ok    1889 hold buffers, 30651 um2, 3.38% of 906610 um2 of standard cells, limit 8.0%
+    ok    utilization 52.89% (906610 um2 of cells, 1735332 um2 of macros, core 2235.8 x 2234.0 um), target 52.0% within 1.0 point
+    ok    core_clk at slow: 45 port registers, worst 0.377 ns from the mean 2.279 ns (res_data_out[6]$_DFF_PN0_/CLK), limit 0.500 ns
+    ok    core_clk at fast: 45 port registers, worst 0.190 ns from the mean 1.050 ns (res_data_out[6]$_DFF_PN0_/CLK), limit 0.500 ns
+    ok    0 of 44391 routed signal nets have wires above Metal5
+
+    ok    core_clk at slow: insertion delay 1.81 to 3.08 ns, limit 3.5 ns
+    ok    core_clk at fast: insertion delay 0.79 to 1.54 ns, limit 3.5 ns
+    ok    1885 hold buffers, 30585 um2, 3.36% of 910526 um2 of standard cells, limit 8.0%
+    ok    utilization 52.97% (910526 um2 of cells, 1735332 um2 of macros, core 2235.8 x 2234.0 um), target 52.0% within 1.0 point
+    ok    core_clk at slow: 45 port registers, worst 0.382 ns from the mean 2.281 ns (res_data_out[6]$_DFF_PN0_/CLK), limit 0.500 ns
+    ok    core_clk at fast: 45 port registers, worst 0.192 ns from the mean 1.051 ns (res_data_out[6]$_DFF_PN0_/CLK), limit 0.500 ns
+    ok    0 of 44679 routed signal nets have wires above Metal5
+    ok    chain 0 holds 2068 flip-flops, 25.6% of them, 24 to 26% planned
+    ok    chain 1 holds 1954 flip-flops, 24.2% of them, 24 to 26% planned
+    ok    chain 2 holds 2050 flip-flops, 25.4% of them, 24 to 26% planned
+    ok    chain 3 holds 1997 flip-flops, 24.7% of them, 24 to 26% planned
+    ok    8069 of 8069 scan flip-flops on a chain
+    check_floorplan: 0 failed
+
+    whole steps full_list: 13 uncontended, longest 6300 cycles, over 1100: full_list step 13 (6300 cycles, rebuilt 1)
+    whole steps refill_full_lists: 31 uncontended, longest 6759 cycles, over 1100: refill_full_lists step 18 (6759 cycles, rebuilt 1)
+    whole steps workload: 6 uncontended, longest 6291 cycles, over 1100: workload step 20 (6291 cycles, rebuilt 1)
+    whole steps rows_packed_late: 16 uncontended, longest 1070 cycles, over 1100: none
+    STEP TIME FAIL
+
+    IR DROP PASS: worst 0.39% at 1.25 times against 2% per rail, recount and shift, each rail fed from its 6 core supply pads
+    IR DROP PASS: worst 0.39% at 1.25 times against 2% per rail, recount and shift, each rail fed from its 6 core supply pads
+    SCAN FLUSH PASS: 8042 flops on 4 chains, 486 bits out after each chain's length, ... (chains 2068/1954/2023/1997, ...)
+    SCAN FLUSH PASS: 8069 flops on 4 chains, 459 bits out after each chain's length, ... (chains 2068/1954/2050/1997, ...)
+    BIST NETLIST PASS: all ten macros pass, and only macro 6 fails with its fault injected (.../netlist/windowpane_ra.v)
+    BIST NETLIST PASS: all ten macros pass, and only macro 6 fails with its fault injected (.../eco1/netlist/windowpane_ra.v)
+    XCHECK PASS: no control output unknown in 3261 checks over 16405 ns after reset (.../netlist/windowpane_ra.v)
+    XCHECK PASS: no control output unknown in 3261 checks over 16405 ns after reset (.../eco1/netlist/windowpane_ra.v)
+
+The step-time check runs once, on release 1.1's RTL, since the ECO leaves the steps as they are; it fails on the
+three steps with a list rebuild, the step goal's miss. The ECO's IR record in the clone
+(runs/ir_and_hold.txt) differs from the committed one, written in run 32 from the same database, only in the
+commit that its last block names; the committed file now names commit b95abd6.
+
+.. list-table:: Release 1.1 against 1.2 (run 33)
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2 (ECO 1)
+   * - worst setup, sign-off, slow corner
+     - +0.012 ns (run 30)
+     - +0.1507 ns, ``func`` and ``bist``; +0.229 ns in ``shift``
+   * - worst hold, sign-off, fast corner
+     - +0.0016 ns (run 30)
+     - +0.0002 ns
+   * - flip-flops and chains
+     - 8,042; 2,068, 1,954, 2,023, 1,997
+     - 8,069; 2,068, 1,954, 2,050, 1,997
+   * - cells after synthesis (sign-off size figure)
+     - 33,597 (run 30)
+     - 33,800
+   * - standard-cell area, utilization
+     - 906,610 um2, 52.89%
+     - 910,526 um2, 52.97%
+   * - hold buffers
+     - 1,889 cells, 3.38%
+     - 1,885 cells, 3.36%
+   * - core clock insertion, slow
+     - 1.78 to 3.08 ns
+     - 1.81 to 3.08 ns
+   * - port-register skew, slow and fast
+     - 0.377 ns, 0.190 ns
+     - 0.382 ns, 0.192 ns
+   * - routed signal nets, none above Metal5
+     - 44,391
+     - 44,679
+   * - wire length (sign-off figure)
+     - 4.291 m (run 30)
+     - 4.331 m
+   * - power at the slow corner, workload (sign-off figure)
+     - 54.91 mW (run 30)
+     - 55.08 mW
+   * - IR drop at 1.25 times, recount and shift
+     - 0.39%, 0.19%
+     - 0.39%, 0.19%
+   * - step goal (``bench_max_step_cycles``)
+     - 6,759 cycles, open
+     - 6,759 cycles, open
+   * - ``WHOLE_STEP`` in the bench's workload run
+     - reads zero (no register)
+     - 6,291 cycles (``bench_whole_step_register``), equal to the bench's own whole-step measure
