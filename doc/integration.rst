@@ -68,11 +68,11 @@ Windowpane-RA specification, section Resets, gives what each reset leaves untouc
 Test modes
 ----------
 
-We enter scan test with both scan clocks low, ``rst_n`` high and ``fr_clk`` stopped or running, since the group
+Scan test starts with both scan clocks low, ``rst_n`` high and ``fr_clk`` stopped or running, since the group
 roots deselect it. ``test_mode`` rises first, then ``scan_en`` selects shift or capture. Both scan clocks must
 rest low while ``scan_en`` changes, and ``rst_n`` must stay high in shift and capture. The SPI master must leave
 ``spi_mosi``, ``spi_cs_n`` and ``spi_miso`` to the tester while ``test_mode`` is high. After scan the flip-flops
-hold test data, so we lower ``test_mode`` with the scan clocks low and then pulse ``rst_n``.
+hold test data, so the tester lowers ``test_mode`` with the scan clocks low and then pulses ``rst_n``.
 
 While ``test_mode`` is high, the read data register of every SRAM macro takes zeros, so a capture response never
 depends on the macros' contents and an ATPG tool can treat the macros as black boxes. The macros are still

@@ -1170,7 +1170,7 @@ ECO 1: whole-step register
 Release 1.2 is release 1.1 with one functional change, made on the routed database of release 1.1. The test
 head budgets each region's analysis time from the register port. ``LAST_STEP``, ``MAX_STEP`` and the cycle field
 of the step-end word leave out the list rebuild, which is the part of a step that misses the 1,100 cycles of the
-section Step time, so we add a read-only register ``WHOLE_STEP`` at address 0x0F. The RTL and flow of release 1.1
+section Step time, so release 1.2 adds a read-only register ``WHOLE_STEP`` at address 0x0F. The RTL and flow of release 1.1
 stay as they are and still build its database. The change is a patch to a copy of the RTL and an ECO script on
 that database.
 

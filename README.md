@@ -161,9 +161,9 @@ step-end word of an uncontended step.
 
 ### Mutant survivors
 
-We traced each survivor of the design's own bench in sign-off's draw through the RTL. We also ran the twelve
-bench runs on sign-off's mutated flat netlist with each survivor on and with none, and compared a trace of the
-chip outputs and of every SRAM macro's functional pins (a bound probe, not committed). Only mutant 10 changed
+Each survivor of the design's own bench in sign-off's draw was traced through the RTL. The twelve bench runs were
+also run on sign-off's mutated flat netlist with each survivor on and with none, and a trace of the
+chip outputs and of every SRAM macro's functional pins was compared (a bound probe, not committed). Only mutant 10 changed
 a trace. Probes on the RTL in the same runs saw no clearing state with another status bit, no push onto a
 waiting entry of the column pass's queue in over 17,000 pushes, and no row list request during a serial write.
 
