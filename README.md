@@ -114,7 +114,8 @@ build/ is the output folder. A developer may link it to a cache folder, and a cl
 
 ## Hand-off views
 
-`make handoff` writes these from the final database (build/flow/6_final.odb). They are not committed.
+`make handoff` writes these from the final database (build/flow/6_final.odb, release 1.1), and `make handoff
+HANDOFF_DB=build/eco1/6_final.odb` from release 1.2's, as run 33 did. They are not committed.
 
 | view | corner | file in build/handoff |
 |---|---|---|
