@@ -216,3 +216,45 @@ commit that its last block names; the committed file now names commit b95abd6.
    * - ``WHOLE_STEP`` in the bench's workload run
      - reads zero (no register)
      - 6,291 cycles (``bench_whole_step_register``), equal to the bench's own whole-step measure
+
+Release 1.1's level in the same run (the command's lines, notes cut)::
+
+    signoff 1.6d: windowpane_ra (block, ihp-sg13g2)
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  size         2 of 2 items passed, 21 s
+    PASS  structure    6 of 6 items passed, 70 s
+    PASS  antenna      1 of 1 items passed, 289 s
+    PASS  placement    3 of 3 items passed, 323 s
+    PASS  crossings    11 of 11 items passed, 561 s
+    PASS  bench        18 of 18 items passed, 667 s
+    PASS  parasitics   3 of 3 items passed, 696 s
+    PASS  electrical   37 of 37 items passed, 700 s
+    PASS  slack        72 of 72 items passed, 711 s
+    PASS  corners      18 of 18 items passed, 715 s
+    PASS  equiv        6 of 6 items passed, 750 s
+    PASS  grid         11 of 11 items passed, 754 s
+    PASS  routing      4 of 4 items passed, 1129 s
+    PASS  coverage     3 of 3 items passed, 1398 s
+    PASS  exceptions   3 of 3 items passed, 1653 s
+    PASS  clocks       29 of 29 items passed, 1654 s
+    PASS  constrained  33 of 33 items passed, 2233 s
+    PASS  sdc          41 of 41 items passed, 2238 s
+    PASS  macros       19 of 19 items passed, 2284 s
+    PASS  gatesim      24 of 24 items passed, 2478 s
+    PASS  power        4 of 4 items passed, 2642 s
+    PASS  ir           2 of 2 items passed, 3013 s
+    PASS  rtl          6 of 6 items passed, 3170 s
+    PASS  mutants      2 of 2 items passed, 3438 s
+    PASS  lvs          27 of 27 items passed, 4513 s
+    PASS  drc          3 of 3 items passed, 9275 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    OPEN  goals        3 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN windowpane_ra (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures equal run 30's in runs/signoff.csv (setup +0.012454 ns, hold +0.001593 ns, 33,597 cells), as a byte-for-byte
+database gives; ``--record`` wrote them again unchanged (the clone's runs/signoff.csv did not change). The goals check fails only the step goal, on the pending list.
