@@ -258,3 +258,50 @@ Release 1.1's level in the same run (the command's lines, notes cut)::
 
 Its figures equal run 30's in runs/signoff.csv (setup +0.012454 ns, hold +0.001593 ns, 33,597 cells), as a byte-for-byte
 database gives; ``--record`` wrote them again unchanged (the clone's runs/signoff.csv did not change). The goals check fails only the step goal, on the pending list.
+
+The ECO level in the same run (the command's lines, notes cut)::
+
+    signoff 1.6d: windowpane_ra_eco1 (block, ihp-sg13g2)
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  design       14 of 14 items passed, 5 s
+    PASS  size         2 of 2 items passed, 14 s
+    PASS  structure    6 of 6 items passed, 90 s
+    PASS  antenna      1 of 1 items passed, 314 s
+    PASS  crossings    11 of 11 items passed, 442 s
+    PASS  equiv        6 of 6 items passed, 487 s
+    PASS  placement    3 of 3 items passed, 494 s
+    PASS  frozen       11 of 11 items passed, 594 s
+    PASS  bench        18 of 18 items passed, 695 s
+    PASS  parasitics   3 of 3 items passed, 706 s
+    PASS  electrical   37 of 37 items passed, 708 s
+    PASS  slack        72 of 72 items passed, 724 s
+    PASS  corners      18 of 18 items passed, 726 s
+    PASS  grid         11 of 11 items passed, 988 s
+    PASS  exceptions   3 of 3 items passed, 1492 s
+    PASS  constrained  33 of 33 items passed, 1493 s
+    PASS  clocks       29 of 29 items passed, 1493 s
+    PASS  sdc          41 of 41 items passed, 1500 s
+    PASS  routing      4 of 4 items passed, 1745 s
+    PASS  macros       19 of 19 items passed, 2508 s
+    PASS  gatesim      24 of 24 items passed, 2723 s
+    PASS  power        4 of 4 items passed, 2898 s
+    PASS  coverage     3 of 3 items passed, 2981 s
+
+Its sign-off process ended there without a verdict line: the kernel's OOM killer took it (a python3 process of 16
+GB resident; ``dmesg``: ``Out of memory: Killed process 1012 (python3) total-vm:21336576kB,
+anon-rss:16450536kB``) at about 09:02, while release 1.1's level ran its DRC decks and LVS, the ECO level its
+own, and the own checks their netlist simulations, on a machine of 47 GB without swap. ``make signoff`` waited for
+both levels, printed release 1.1's verdict, and ended at 10:45 with ``make: *** [Makefile:411: signoff] Error 1``
+(exit 2), failing on ``make step-time`` and on the lost level. The 24 checks that passed match run A's items for
+the same database; run A's verdict is release 1.2's. The clone's runs/signoff.csv did not change.
+
+What was not run
+----------------
+
+- The ECO level's sign-off inside ``make signoff`` to its end (lost for want of memory, above). Running the two
+  levels one after the other, or their DRC and LVS apart, would need a change to the target that was not made
+  or tried in this run; one after the other would take the whole run to about eight hours.
+- ``signoff run --release``: the design's own bench catches 24 of 30 mutants, under a release's bar.
+- Another seed of the mutant draw, to put more mutants in the ECO's new logic.
+- CI of the commits of this run before it landed (the stop's CI runs it).

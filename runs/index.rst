@@ -420,7 +420,7 @@ um2. Utilization is cells and macros over the core.
      - 52.97% (second build)
    * - release 1.2: sign-off of ECO 1's database, and make signoff of both levels from a clean checkout (:doc:`33_release_1_2`)
      - ecb97ce (sign-off of the ECO), b95abd6 (make signoff)
-     - full sign-off of the ECO: SIGNOFF OPEN (29 passed, goals open on the step goal)
+     - A: full sign-off of the ECO, SIGNOFF OPEN (29 passed, goals open on the step goal); B: both databases rebuilt byte for byte, release 1.1 SIGNOFF OPEN (28 passed), own checks pass but step-time, the ECO level's sign-off killed for want of memory
      - +0.1507 func (sign-off)
      - 0 (sign-off)
      - +0.0002 fast (sign-off)
