@@ -233,8 +233,9 @@ order are the same in both releases (the frozen check's ports, pins and pin_orde
 Open items
 ----------
 
-Release 1.1 is not signed off. The sign-off command gives ``SIGNOFF OPEN windowpane_ra (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record`` (run 30, commit f067a14), with the step
-goal's miss on the pending list, and the README's table of targets and results is the record. These items of the
+Releases 1.1 and 1.2 are not signed off. The sign-off command gives ``SIGNOFF OPEN windowpane_ra (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record`` for release 1.1 (runs 30 and 33)
+and ``SIGNOFF OPEN windowpane_ra_eco1 (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record``
+for release 1.2 (run 33, commit b95abd6), each with the step goal's miss on the pending list, and the README's table of targets and results is the record. These items of the
 specification stay open, the first two in signoff/pending with their causes:
 
 .. list-table::
@@ -243,7 +244,7 @@ specification stay open, the first two in signoff/pending with their causes:
    * - item
      - figure
    * - allocation step that includes a list rebuild
-     - up to 6,759 cycles (the step goal, run 30), against 1,100
+     - up to 6,759 cycles (the step goal, runs 30 and 33), against 1,100
    * - ranking width
      - one list entry a cycle, where the specification's sizing plans 32
    * - mutants caught by the design's own bench
