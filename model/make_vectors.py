@@ -22,7 +22,7 @@ def render(case):
     chip = wp.run_records(records)
     words = [word for word, _ in chip.words]
     masks = [mask for _, mask in chip.words]
-    registers = chip.registers()
+    registers = chip.registers() + [chip.rebuild_verdicts()]
     name = case["name"]
     return {
         f"{name}_rec.hex": hex_lines(len(records), records, 8),
@@ -54,11 +54,13 @@ def stale_files(folder, files):
 
 
 def summary(chips):
-    lines = [f"{'case':24}{'region':>7}{'records':>9}  {'verdict':16}{'rows':>5}{'columns':>8}{'steps':>6}"]
+    lines = [f"{'case':24}{'region':>7}{'records':>9}  {'verdict':16}{'rows':>5}{'columns':>8}{'steps':>6}{'floor':>7}"
+             f"{'rebuild':>9}"]
     for name, chip in chips.items():
         for number, region in enumerate(chip.regions):
             verdict, rows, columns = wp.describe_verdict(region.verdict_word)
-            lines.append(f"{name:24}{number:>7}{region.records:>9}  {verdict:16}{rows:>5}{columns:>8}{region.steps:>6}")
+            lines.append(f"{name:24}{number:>7}{region.records:>9}  {verdict:16}{rows:>5}{columns:>8}{region.steps:>6}"
+                         f"{region.whole_step_floor:>7}{'yes' if region.verdict_ends_rebuild else 'no':>9}")
     return "\n".join(lines)
 
 

@@ -34,6 +34,10 @@ VERDICT_NAMES = {VERDICT_REPAIRABLE: "repairable", VERDICT_UNREPAIRABLE: "unrepa
 MASK_ALL = 0xFFFF
 MASK_STEP_END = 0xC800
 
+# STEP TIME
+WHOLE_STEP_LIMIT = 8191    # WHOLE_STEP saturates here
+UPDATE_CYCLES = 2          # a counter pair makes one read-modify-write every two cycles
+
 ROW = 0
 COLUMN = 1
 
@@ -323,11 +327,18 @@ class Step:
     lists_complete: bool
     ranking: list = field(default_factory=list)   # listed candidates, best first
     updates: int = 0          # counter updates queued by the recount
+    row_updates: int = 0      # read-modify-writes of the row pair
+    column_updates: int = 0   # read-modify-writes of the column pair
     changes: dict = field(default_factory=dict)   # counter updates per line in the recount
 
     @property
     def truncation_changed_pick(self):
         return self.region_best != self.line
+
+    @property
+    def least_cycles(self):
+        """Cycles that the busier counter pair needs for the recount, a floor for the whole step."""
+        return UPDATE_CYCLES * max(self.row_updates, self.column_updates)
 
 
 class Analysis:
@@ -337,6 +348,7 @@ class Analysis:
         self.counts = LineCounts()
         self.steps = []
         self.rebuilds = 0
+        self.verdict_rebuilds = 0   # rebuilds after the last step-end word, which the verdict word ends
         self.verdict = None
         self.words = []
 
@@ -421,6 +433,7 @@ class Analysis:
     def run(self):
         rebuilt = FIRST_BUILD_IS_REBUILD
         just_rebuilt = False
+        rebuilds_at_step = 0
         while True:
             line = self.best(self.listed_lines())
 
@@ -446,9 +459,14 @@ class Analysis:
                 rebuilt = just_rebuilt = True
                 continue
 
+            # The first pick has every spare left and a candidate in any incomplete list, so a first step
+            # never has a rebuild, and its whole step is the cycle field of its step-end word.
+            assert self.steps or not rebuilt, "rebuild before the first step"
             self.commit(line, rebuilt)
             rebuilt = just_rebuilt = False
+            rebuilds_at_step = self.rebuilds
 
+        self.verdict_rebuilds = self.rebuilds - rebuilds_at_step
         rows_used = SPARE_ROWS - self.spares_left(ROW)
         columns_used = SPARE_COLUMNS - self.spares_left(COLUMN)
         self.words.append((verdict_word(self.verdict, rows_used, columns_used), MASK_ALL))
@@ -487,6 +505,10 @@ class Analysis:
                 if (old_multi, old_single) != (new_multi, new_single):
                     self.counts.add(changed, new_multi - old_multi, new_single - old_single)
                     step.updates += 1
+                    if changed[0] == ROW:
+                        step.row_updates += 1
+                    else:
+                        step.column_updates += 1
                     step.changes[changed] = step.changes.get(changed, 0) + 1
                     if changed[0] == ROW:
                         self.check_list_write(changed[1])
@@ -512,6 +534,16 @@ class Region:
     steps: int = 0
     analysis: Analysis = None
     verdict_word: int = None
+
+    @property
+    def verdict_ends_rebuild(self):
+        return self.analysis is not None and self.analysis.verdict_rebuilds > 0
+
+    @property
+    def whole_step_floor(self):
+        """Least value of WHOLE_STEP after the region, from the recount updates alone."""
+        steps = self.analysis.steps if self.analysis else []
+        return min(WHOLE_STEP_LIMIT, max((step.least_cycles for step in steps), default=0))
 
 
 class Chip:
@@ -573,7 +605,13 @@ class Chip:
 
     def registers(self):
         region = self.region
-        return [region.records, region.bad_records, region.overflows, region.repeats, region.steps]
+        return [region.records, region.bad_records, region.overflows, region.repeats, region.steps,
+                region.whole_step_floor]
+
+    def rebuild_verdicts(self):
+        """Bit n is set when the verdict word of region n ends a rebuild that no committed spare followed."""
+        assert len(self.regions) <= 16, "rebuild flags hold 16 regions"
+        return sum(1 << number for number, region in enumerate(self.regions) if region.verdict_ends_rebuild)
 
 
 def run_records(records):

@@ -60,7 +60,8 @@ module wp_analysis (
   output logic [15:0]           stat_repeats,
   output logic [15:0]           stat_steps,
   output logic [15:0]           stat_last_step,
-  output logic [15:0]           stat_max_step
+  output logic [15:0]           stat_max_step,
+  output logic [12:0]           stat_whole_step
 );
 
   // SEQUENCER
@@ -157,6 +158,7 @@ module wp_analysis (
     .step_contended (step_contended),
     .step_rebuilt   (step_rebuilt),
     .step_cycles    (step_cycles),
+    .whole_step     (stat_whole_step),
     .verdict_code   (verdict_code),
     .rows_used      (rows_used),
     .cols_used      (cols_used),

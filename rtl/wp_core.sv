@@ -108,6 +108,7 @@ module wp_core (
   logic [15:0]            stat_steps;
   logic [15:0]            stat_last_step;
   logic [15:0]            stat_max_step;
+  logic [12:0]            stat_whole_step;
 
   wp_table_unit u_table (
     .clk_g         (clk_core_g),
@@ -197,6 +198,7 @@ module wp_core (
     .stat_steps       (stat_steps),
     .stat_last_step   (stat_last_step),
     .stat_max_step    (stat_max_step),
+    .stat_whole_step  (stat_whole_step),
     .bist_bus         (bist_bus),
     .bist_fail        (bist_fail[9:4])
   );
@@ -262,6 +264,7 @@ module wp_core (
     .stat_steps       (stat_steps),
     .stat_last_step   (stat_last_step),
     .stat_max_step    (stat_max_step),
+    .stat_whole_step  (stat_whole_step),
     .bist_fail        (bist_fail),
     .bist_ended       (bist_ended)
   );

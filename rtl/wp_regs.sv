@@ -29,6 +29,7 @@ module wp_regs (
   input  logic [15:0] stat_steps,
   input  logic [15:0] stat_last_step,
   input  logic [15:0] stat_max_step,
+  input  logic [12:0] stat_whole_step,
   input  logic [9:0]  bist_fail,
   input  logic        bist_ended
 );
@@ -49,6 +50,7 @@ module wp_regs (
   localparam logic [6:0] ADDR_LAST_STEP   = 7'h0C;
   localparam logic [6:0] ADDR_MAX_STEP    = 7'h0D;
   localparam logic [6:0] ADDR_SCRATCH     = 7'h0E;
+  localparam logic [6:0] ADDR_WHOLE_STEP  = 7'h0F;
 
   localparam logic [15:0] CHIP_ID = 16'h5752;
 
@@ -137,6 +139,7 @@ module wp_regs (
       ADDR_LAST_STEP:   read_value = stat_last_step;
       ADDR_MAX_STEP:    read_value = stat_max_step;
       ADDR_SCRATCH:     read_value = scratch;
+      ADDR_WHOLE_STEP:  read_value = {3'd0, stat_whole_step};
       default:          read_value = 16'd0;
     endcase
   end

@@ -60,6 +60,7 @@ module wp_sequencer (
   output logic        step_contended,
   output logic        step_rebuilt,
   output logic [10:0] step_cycles,
+  output logic [12:0] whole_step,
   output logic [1:0]  verdict_code,
   output logic [4:0]  rows_used,
   output logic [4:0]  cols_used,
@@ -114,6 +115,9 @@ module wp_sequencer (
   logic        row_seen;
   logic        step_skip;
   logic [10:0] step_count;
+  logic        whole_open;      // the region's first pick has come
+  logic [12:0] whole_count;
+  logic [12:0] whole_max;
   logic [1:0]  verdict_next;
 
   // PICK
@@ -447,6 +451,44 @@ module wp_sequencer (
   assign step_cycles    = (step_count >= 11'h7FE) ? 11'h7FF : step_count + 11'd2;
   assign step_contended = contended || upd_hold;
   assign step_rebuilt   = rebuilt;
+
+  // WHOLE STEPS
+  // Every cycle from the step's start to its word counts, rebuilds and held sweeps included. The count
+  // restarts at 2 for the step-end state and the word's cycle, so it holds the whole step in the step-end
+  // state. A rebuild that leads to the verdict is closed by the verdict word.
+  logic whole_end;
+
+  assign whole_end = (state == S_STEP_END) || (state == S_VERDICT && whole_open && rebuilt);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      whole_open  <= 1'b0;
+      whole_count <= 13'd2;
+    end else begin
+      if (state == S_COUNT || state == S_VERDICT) begin
+        whole_open <= 1'b0;
+      end else if (state == S_PICK) begin
+        whole_open <= 1'b1;
+      end
+      if (state == S_COUNT || state == S_STEP_END) begin
+        whole_count <= 13'd2;
+      end else if ((whole_open || state == S_PICK) && !step_skip && whole_count != 13'h1FFF) begin
+        whole_count <= whole_count + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      whole_max <= '0;
+    end else if (ev_start) begin
+      whole_max <= '0;
+    end else if (whole_end && whole_count > whole_max) begin
+      whole_max <= whole_count;
+    end
+  end
+
+  assign whole_step = whole_max;
 
   // PULSES
   always_ff @(posedge clk or negedge rst_n) begin

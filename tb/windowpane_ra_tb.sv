@@ -18,6 +18,7 @@ module windowpane_ra_tb;
   localparam logic [6:0] REG_LAST_STEP = 7'h0C;
   localparam logic [6:0] REG_MAX_STEP = 7'h0D;
   localparam logic [6:0] REG_SCRATCH = 7'h0E;
+  localparam logic [6:0] REG_WHOLE_STEP = 7'h0F;
   localparam logic [15:0] ID_VALUE = 16'h5752;
 
   // RECORD SPACING
@@ -194,7 +195,7 @@ module windowpane_ra_tb;
   logic [31:0] records[0:MAX_RECORDS];
   logic [31:0] expected[0:MAX_WORDS];
   logic [31:0] masks[0:MAX_WORDS];
-  logic [31:0] counts[0:7];
+  logic [31:0] counts[0:8];
   int record_count;
   int word_count;
   string loaded = "";
@@ -208,8 +209,19 @@ module windowpane_ra_tb;
     return 1;
   endfunction
 
+  // The vectors lie beside this file, which a patched copy of the project keeps in another folder while every
+  // run starts from the project's root.
+  function automatic string vector_folder();
+    string source;
+    source = `__FILE__;
+    for (int i = source.len() - 1; i >= 0; i--)
+      if (source[i] == "/")
+        return {source.substr(0, i), "vectors"};
+    return "vectors";
+  endfunction
+
   function automatic bit have_case(string name);
-    return readable({"tb/vectors/", name, "_rec.hex"});
+    return readable({vector_folder(), "/", name, "_rec.hex"});
   endfunction
 
   // Loads the four files of a case. The first word of the record, result and mask files is a count.
@@ -217,7 +229,7 @@ module windowpane_ra_tb;
     string stem;
     int filled;
 
-    stem = {"tb/vectors/", name};
+    stem = {vector_folder(), "/", name};
     foreach (records[i])
       records[i] = EMPTY;
     foreach (expected[i])
@@ -228,7 +240,7 @@ module windowpane_ra_tb;
       counts[i] = EMPTY;
     if (!readable({stem, "_rec.hex"}) || !readable({stem, "_exp.hex"}) || !readable({stem, "_mask.hex"})
         || !readable({stem, "_regs.hex"})) begin
-      fail($sformatf("case %s has no complete vectors in tb/vectors", name));
+      fail($sformatf("case %s has no complete vectors in %s", name, vector_folder()));
       return 0;
     end
     $readmemh({stem, "_rec.hex"}, records);
@@ -253,12 +265,12 @@ module windowpane_ra_tb;
       fail($sformatf("case %s: result or mask file does not hold %0d words", name, word_count));
       return 0;
     end
-    // regs: five counts, with or without a leading count of 5
-    if (counts[5] != EMPTY && counts[0] == 5) begin
-      for (int i = 0; i < 5; i++)
+    // regs: five counts, the WHOLE_STEP floor and the rebuild flags of the verdicts, after a leading count of 7
+    if (counts[0] == 7 && counts[7] != EMPTY && counts[8] == EMPTY) begin
+      for (int i = 0; i < 7; i++)
         counts[i] = counts[i + 1];
-    end else if (counts[4] == EMPTY || counts[5] != EMPTY) begin
-      fail($sformatf("case %s: register file does not hold five counts", name));
+    end else begin
+      fail($sformatf("case %s: register file does not hold seven values", name));
       return 0;
     end
     loaded = name;
@@ -382,6 +394,37 @@ module windowpane_ra_tb;
   longint whole_longest = -1;
   string whole_over = "";
 
+  // WHOLE_STEP REGISTER
+  // The register is held to the whole steps measured at the result port, contended steps included.
+  //   exact   every step after the first of its region, from the cycle after the previous step-end word
+  //   exact   a first step without a rebuild and with a cycle field below 2,047, which equals its field
+  //   bound   any other first step: at least its cycle field and the distance from its spare word, at
+  //           most the distance from the region end record, or from the verdict before it
+  //   exact   a rebuild that ends in the verdict after a step, from the cycle after the last step-end word
+  //   bound   such a rebuild with no step before it: at least the two list passes, at most the distance
+  //           from the region end record, or from the verdict before it
+  // The register is the largest step of the region, saturating at 8,191, so it is exact when every step
+  // is, and otherwise lies between the largest lower and the largest upper bound. It must also reach the
+  // model's floor, two cycles for each counter update of the busier pair in the region's longest step.
+  // The pins do not show a rebuild that no spare follows, so the model flags each verdict that ends one.
+  localparam longint WHOLE_STEP_LIMIT = 8191;
+  localparam longint REBUILD_PASSES = 6144;   // both list passes over the 1,024 row counter words
+
+  bit region_reads = 1;         // run_case reads WHOLE_STEP while the region is open and in analysis
+  bit poll_whole = 0;           // and then polls it until the last result word
+  longint poll_starts[$];
+  longint poll_ends[$];
+  logic [15:0] poll_values[$];
+  longint bound_stamps[$];      // step-end words of the case and the register bounds after each
+  longint bound_lows[$];
+  longint bound_highs[$];
+  logic [15:0] whole_read = '0; // WHOLE_STEP at the end of the last region checked
+  longint whole_read_max = -1;
+
+  function automatic longint saturate_whole(input longint cycles);
+    return cycles > WHOLE_STEP_LIMIT ? WHOLE_STEP_LIMIT : cycles;
+  endfunction
+
   task automatic wait_count(input int target, input longint budget);
     longint limit;
     limit = cycle + budget;
@@ -425,6 +468,13 @@ module windowpane_ra_tb;
     bit column_step;
     bit must_be_uncontended;
     int mismatches;
+    int regions;
+    int region_number;
+    longint region_from;
+    longint step_low;
+    longint step_high;
+    longint register_low;
+    longint register_high;
 
     must_be_uncontended = 0;
     foreach (uncontended_cases[i])
@@ -453,6 +503,21 @@ module windowpane_ra_tb;
     expect_step = 0;
     previous_end = u_driver.end_cycle;
     spare_at = 0;
+
+    // The first region of a case with several starts no later than its first record.
+    regions = 0;
+    for (int i = 1; i <= word_count; i++)
+      if (expected[i][15:14] == 2'b11)
+        regions++;
+    region_from = regions > 1 ? u_driver.first_cycle : u_driver.end_cycle;
+    region_number = 0;
+    if (regions > 16 || (counts[6] >> regions) != 0)
+      fail($sformatf("case %s: rebuild flags %04h for %0d regions", name, counts[6], regions));
+    register_low = 0;
+    register_high = 0;
+    bound_stamps.delete();
+    bound_lows.delete();
+    bound_highs.delete();
     for (int i = 0; i < word_count; i++) begin
       word = u_monitor.words[first + i];
       case (word[15:14])
@@ -521,6 +586,25 @@ module windowpane_ra_tb;
             max_field = step_cycles;
           if (whole_steps && !word[13])
             check_whole_step(name, steps, whole, word[11], region_steps == 0 && word[11]);
+
+          // WHOLE_STEP bounds
+          if (region_steps > 0) begin
+            step_low = measured;
+            step_high = measured;
+          end else if (!word[11] && word[10:0] != 11'h7FF) begin
+            step_low = word[10:0];
+            step_high = word[10:0];
+          end else begin
+            step_low = word[10:0] > least ? word[10:0] : least;
+            step_high = u_monitor.stamps[first + i] - region_from;
+          end
+          if (saturate_whole(step_low) > register_low)
+            register_low = saturate_whole(step_low);
+          if (saturate_whole(step_high) > register_high)
+            register_high = saturate_whole(step_high);
+          bound_stamps.push_back(u_monitor.stamps[first + i]);
+          bound_lows.push_back(register_low);
+          bound_highs.push_back(register_high);
           last_field = step_cycles;
           region_steps++;
           steps_seen++;
@@ -538,6 +622,33 @@ module windowpane_ra_tb;
             fail($sformatf("case %s: table-overflow verdict after spares", name));
           verdict = word;
           verdict_cycle = u_monitor.stamps[first + i];
+
+          // a rebuild that the verdict ends
+          if (counts[6][region_number]) begin
+            if (word[13:12] == 2'b10)
+              fail($sformatf("case %s: table-overflow verdict flagged as the end of a rebuild", name));
+            if (region_steps > 0) begin
+              step_low = verdict_cycle - previous_end;
+              step_high = step_low;
+              if (step_low < REBUILD_PASSES)
+                fail($sformatf("case %s: verdict %0d cycles after the last step-end word, too soon for a rebuild",
+                               name, step_low));
+            end else begin
+              step_low = REBUILD_PASSES;
+              step_high = verdict_cycle - region_from;
+            end
+            if (saturate_whole(step_low) > register_low)
+              register_low = saturate_whole(step_low);
+            if (saturate_whole(step_high) > register_high)
+              register_high = saturate_whole(step_high);
+            bound_stamps.push_back(verdict_cycle);
+            bound_lows.push_back(register_low);
+            bound_highs.push_back(register_high);
+            note($sformatf("case %s: the verdict ends a rebuild, whole span %0d to %0d cycles", name, step_low,
+                           step_high));
+          end
+          region_number++;
+
           if (i != word_count - 1) begin
             rows = 0;
             columns = 0;
@@ -545,6 +656,12 @@ module windowpane_ra_tb;
             steps = 0;
             last_field = -1;
             max_field = 0;
+            region_from = verdict_cycle;
+            register_low = 0;
+            register_high = 0;
+            bound_stamps.push_back(verdict_cycle);
+            bound_lows.push_back(0);
+            bound_highs.push_back(0);
           end
         end
       endcase
@@ -552,8 +669,43 @@ module windowpane_ra_tb;
 
     // the SPI pins carry scan chains in test mode
     if (registers && !test_mode)
-      check_registers(name, verdict, verdict_cycle, rows, columns, steps, last_field, max_field);
+      check_registers(name, verdict, verdict_cycle, rows, columns, steps, last_field, max_field, register_low,
+                      register_high);
+    check_polls(name);
   endtask
+
+  // A read loads the holding register between the start and the end of its frame, so it sees the
+  // register after every step-end word before the frame and before any word after it. The register
+  // changes only at step-end words and at verdict words that end a rebuild, so two reads with no such
+  // word between them give the same value.
+  function automatic void check_polls(input string name);
+    longint low;
+    longint high;
+    bit moved;
+    foreach (poll_values[p]) begin
+      low = 0;
+      high = 0;
+      moved = 0;
+      foreach (bound_stamps[k]) begin
+        if (bound_stamps[k] < poll_starts[p])
+          low = bound_lows[k];
+        if (bound_stamps[k] <= poll_ends[p])
+          high = bound_highs[k];
+        if (p > 0 && bound_stamps[k] >= poll_starts[p - 1] && bound_stamps[k] <= poll_ends[p])
+          moved = 1;
+      end
+      if (poll_values[p][15:13] != 3'b000 || poll_values[p] < low || poll_values[p] > high)
+        fail($sformatf("case %s: WHOLE_STEP reads %0d in cycles %0d to %0d, expected %0d to %0d", name,
+                       poll_values[p], poll_starts[p], poll_ends[p], low, high));
+      else if (p > 0 && !moved && poll_values[p] != poll_values[p - 1])
+        fail($sformatf({"case %s: WHOLE_STEP moves from %0d to %0d in cycles %0d to %0d without a step-end word",
+                        " or a verdict that ends a rebuild"}, name, poll_values[p - 1], poll_values[p],
+                       poll_starts[p - 1], poll_ends[p]));
+    end
+    poll_starts.delete();
+    poll_ends.delete();
+    poll_values.delete();
+  endfunction
 
   function automatic void check_whole_step(input string name, input int step, input longint cycles,
                                            input bit rebuilt, input bit unseen);
@@ -576,8 +728,9 @@ module windowpane_ra_tb;
 
   task automatic check_registers(input string name, input logic [15:0] verdict, input longint verdict_cycle,
                                  input int rows, input int columns, input int steps, input longint last_field,
-                                 input longint max_field);
+                                 input longint max_field, input longint whole_low, input longint whole_high);
     logic [15:0] data;
+    logic [15:0] whole;
     bit in_clear;
 
     // The clear pass runs for 1,024 cycles after the verdict. A read that starts late, behind other
@@ -591,6 +744,23 @@ module windowpane_ra_tb;
     end
     if ((data & 16'hFF26) != 16'h0020 || data[7:6] != verdict[13:12])
       fail($sformatf("case %s: STATUS %04h after verdict %04h", name, data, verdict));
+
+    // WHOLE_STEP in the clear pass
+    poll_starts.push_back(cycle);
+    u_spi.read(REG_WHOLE_STEP, whole);
+    poll_ends.push_back(cycle);
+    poll_values.push_back(whole);
+    if (whole[15:13] != 3'b000 || whole < whole_low || whole > whole_high || whole < counts[5])
+      fail($sformatf("case %s: WHOLE_STEP reads %0d, expected %0d to %0d at the port and at least %0d from the model",
+                     name, whole, whole_low, whole_high, counts[5]));
+    else if (whole_low == whole_high)
+      note($sformatf("case %s: WHOLE_STEP %0d, exact", name, whole));
+    else
+      note($sformatf("case %s: WHOLE_STEP %0d, bounds %0d to %0d", name, whole, whole_low, whole_high));
+    whole_read = whole;
+    if (longint'(whole) > whole_read_max)
+      whole_read_max = whole;
+
     expect_register(REG_VERDICT, verdict, 16'hFFFF, "VERDICT");
     expect_register(REG_SPARES, {3'b000, 5'(rows), 3'b000, 5'(columns)}, 16'hFFFF, "SPARES");
     expect_register(REG_RECORDS, counts[0][15:0], 16'hFFFF, "RECORDS");
@@ -604,24 +774,61 @@ module windowpane_ra_tb;
       expect_register(REG_LAST_STEP, 16'(last_field), 16'hFFFF, "LAST_STEP");
     if (max_field < 2047)
       expect_register(REG_MAX_STEP, 16'(max_field), 16'hFFFF, "MAX_STEP");
+    expect_register(REG_WHOLE_STEP, whole, 16'hFFFF, "WHOLE_STEP after the clear pass");
   endtask
 
   // ONE CASE
   // Sends every record of a case, waits for its result words and checks them and the registers.
   task automatic run_case(input string name, input int spacing = FULL);
     int first;
+    longint budget;
     if (!load_case(name))
       return;
     note($sformatf("case %s: %0d records, %0d result words", name, record_count, word_count));
     first = u_monitor.count;
+    budget = 40 * record_count + 2500 * word_count + 40000;
     u_driver.clear_log();
-    send_records(1, record_count, spacing);
-    wait_words(first + word_count, 40 * record_count + 2500 * word_count + 40000, name);
+    poll_starts.delete();
+    poll_ends.delete();
+    poll_values.delete();
+    fork
+      send_records(1, record_count, spacing);
+      if (region_reads)
+        watch_region(first, budget);
+    join
+    wait_words(first + word_count, budget, name);
     if (u_monitor.count >= first + word_count)
       check_case(first, name);
   endtask
 
+  task automatic read_whole();
+    logic [15:0] data;
+    longint start;
+    start = cycle;
+    u_spi.read(REG_WHOLE_STEP, data);
+    poll_starts.push_back(start);
+    poll_ends.push_back(cycle);
+    poll_values.push_back(data);
+  endtask
+
+  // The build alone takes over 6,000 cycles, so both reads end long before the first step-end word and
+  // must give zero, whatever the region before left in the register.
+  task automatic watch_region(input int first, input longint budget);
+    longint limit;
+    limit = cycle + budget;
+    while (!(phase inside {PH_OPEN, PH_ANALYSIS}) && cycle < limit)
+      @(posedge tb_clk);
+    read_whole();
+    while (phase == PH_OPEN && cycle < limit)
+      @(posedge tb_clk);
+    read_whole();
+    while (poll_whole && u_monitor.count < first + word_count && cycle < limit)
+      read_whole();
+  endtask
+
   function automatic void print_step_figures();
+    if (whole_read_max >= 0)
+      $display("FIGURE whole_step_register %0d", whole_read_max);
     if (max_step >= 0)
       $display("FIGURE step_cycles %0d", max_step);
     if (max_step_work >= 0)
@@ -721,12 +928,22 @@ module windowpane_ra_tb;
       run_case(names[i], FULL);
   endtask
 
+  // WHOLE_STEP is polled through every region. The 13th step of full_list has a rebuild, r1_shorted_pair
+  // rebuilds after its only step and before the verdict, single_fails has no step, and the two column
+  // steps of full_codeword_index take over 8,192 cycles each.
+  // The second table_overflow follows a verdict that ended a rebuild. Its verdict comes straight from
+  // idle, with no count sweep to clear the sequencer's step state, so any state left from that rebuild
+  // would load a count there, where the register must stay zero.
   task automatic test_full_list();
     watchdog_cycles = 300000;
     start_up();
+    poll_whole = 1;
     run_case("table_overflow", FULL);
     run_case("full_list", FULL);
+    run_case("single_fails", FULL);
     run_case("r1_shorted_pair", FULL);
+    run_case("table_overflow", FULL);
+    run_case("full_codeword_index", FULL);
   endtask
 
   task automatic test_records();
@@ -764,6 +981,7 @@ module windowpane_ra_tb;
       fail($sformatf("region start held after case %s not taken (%s)", name, phase.name()));
       return;
     end
+    expect_register(REG_WHOLE_STEP, 16'h0000, 16'hFFFF, $sformatf("after the region start held behind case %s", name));
 
     if (!load_case(next))
       return;
@@ -868,6 +1086,18 @@ module windowpane_ra_tb;
     expect_register(REG_SCRATCH, 16'hC1EA, 16'hFFFF, "SCRATCH written in the clear");
     wait_idle();
     expect_register(REG_STATUS, 16'h0021, 16'hFF3F, "STATUS in idle after a verdict");
+
+    // WHOLE_STEP after a region, and the unlisted addresses next to it or one bit away
+    if (whole_read == 16'h0000)
+      fail("WHOLE_STEP reads zero after a region with steps");
+    for (int address = REG_WHOLE_STEP; address < 128; address++) begin
+      if (address > 7'h1F && address != 7'h2F && address != 7'h4F)
+        continue;
+      u_spi.read(7'(address), data);
+      value = address == REG_WHOLE_STEP ? whole_read : 16'h0000;
+      if (data != value)
+        fail($sformatf("register %02h reads %04h after a region, expected %04h", address, data, value));
+    end
   endtask
 
   // bist_start must be ignored in every state but idle; a run that started would stop fr_ready.
@@ -901,6 +1131,13 @@ module windowpane_ra_tb;
     wait_idle();
     expect_register(REG_BIST_RESULT, 16'h8000, 16'hFFFF, "BIST_RESULT after ignored starts");
     run_case("row_column_tie", FULL);
+
+    // BIST and its clear pass leave WHOLE_STEP as the region left it
+    data = whole_read;
+    if (data == 16'h0000)
+      fail("WHOLE_STEP reads zero after row_column_tie");
+    bist_run(16'h0000, 10'h000);
+    expect_register(REG_WHOLE_STEP, data, 16'hFFFF, "after BIST");
   endtask
 
   task automatic test_bist_fault();
@@ -931,6 +1168,7 @@ module windowpane_ra_tb;
         chip_reset(5);
       end
     join
+    region_reads = 0;
     fork
       run_case("r4_repeats", FULL);
       begin
@@ -943,14 +1181,16 @@ module windowpane_ra_tb;
         expect_register(REG_BIST_RESULT, 16'h0000, 16'hFFFF, "BIST_RESULT after a chip reset");
       end
     join
+    region_reads = 1;
 
-    // in analysis, with an SPI read while rst_n is low
+    // in analysis, with an SPI read while rst_n is low and a WHOLE_STEP read as soon as it rises
     wait_idle();
     if (!load_case("r1b_isolated_pairs"))
       return;
     first = u_monitor.count;
     send_records(1, record_count, FULL);
     wait_count(first + 3, 60000);
+    whole_in_step(first);
     fork
       chip_reset(200);
       begin
@@ -962,7 +1202,28 @@ module windowpane_ra_tb;
           fail($sformatf("SPI read during a chip reset gives status %02h and data %04h", u_spi.status, data));
       end
     join
+    expect_register(REG_WHOLE_STEP, 16'h0000, 16'hFFFF, "in the first frame after a chip reset in mid-step");
     run_case("row_column_tie", FULL);
+  endtask
+
+  // Reads WHOLE_STEP after the first step of the loaded case has ended and returns once a later step is
+  // open. The read starts as the second step begins and takes its data after eight bits, long before
+  // that step can end, so it gives the first step, which without a rebuild equals its cycle field.
+  task automatic whole_in_step(input int first);
+    logic [15:0] data;
+    logic [15:0] step_end;
+    step_end = u_monitor.words[first + 1];
+    if (step_end[15:14] != 2'b10 || step_end[11] || step_end[10:0] == 11'h7FF) begin
+      fail($sformatf("word %s does not give the first step exactly", word_text(step_end)));
+      return;
+    end
+    u_spi.read(REG_WHOLE_STEP, data);
+    if (data != 16'(step_end[10:0]))
+      fail($sformatf("WHOLE_STEP reads %0d after a first step of %0d cycles", data, step_end[10:0]));
+    while (u_monitor.words[u_monitor.count - 1][15] && u_monitor.count < first + word_count)
+      @(posedge tb_clk);
+    if (u_monitor.count >= first + word_count)
+      fail("the region ended before a reset in mid-step");
   endtask
 
   task automatic test_reset_soft();
@@ -988,6 +1249,7 @@ module windowpane_ra_tb;
           fail($sformatf("ID reads %04h in the first frame after a soft reset", data));
       end
     join
+    region_reads = 0;
     fork
       run_case("r4_repeats", FULL);
       begin
@@ -997,15 +1259,18 @@ module windowpane_ra_tb;
         expect_register(REG_SCRATCH, 16'h0F0F, 16'hFFFF, "SCRATCH written in the clear");
       end
     join
+    region_reads = 1;
 
-    // in analysis: no verdict word follows
+    // in analysis: no verdict word follows, and WHOLE_STEP reads zero from the first frame after the reset
     wait_idle();
     if (!load_case("r1b_isolated_pairs"))
       return;
     first = u_monitor.count;
     send_records(1, record_count, FULL);
     wait_count(first + 3, 60000);
+    whole_in_step(first);
     soft_reset();
+    expect_register(REG_WHOLE_STEP, 16'h0000, 16'hFFFF, "in the first frame after a soft reset in mid-step");
     run_case("row_column_tie", FULL);
 
     // in BIST: the run stops and BIST_RESULT is cleared
@@ -1023,6 +1288,7 @@ module windowpane_ra_tb;
     watchdog_cycles = 300000;
     start_up();
     u_spi.write(REG_SCRATCH, 16'h1111);
+    region_reads = 0;
     fork
       run_case("random_medium", FULL);
       begin
@@ -1040,6 +1306,7 @@ module windowpane_ra_tb;
         expect_register(REG_SCRATCH, 16'h5555, 16'hFFFF, "SCRATCH after two writes cut right after bit 24");
       end
     join
+    region_reads = 1;
   endtask
 
   // TEST MODES

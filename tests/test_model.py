@@ -317,6 +317,73 @@ def test_result_word_sequence(outcomes):
                 assert (word >> 12) & 0x3 == 0
 
 
+# WHOLE STEP
+
+def test_first_step_of_a_region_has_no_rebuild(outcomes):
+    checked = 0
+    for name, chip in outcomes.items():
+        for region in chip.regions:
+            if region.analysis and region.analysis.steps:
+                assert not region.analysis.steps[0].rebuilt, name
+                checked += 1
+    assert checked > 20
+
+
+def test_full_codeword_index_saturates_the_whole_step(outcomes):
+    region = outcomes["full_codeword_index"].regions[0]
+    assert region.overflows == 0
+    first, second = region.analysis.steps
+    assert (first.line, first.multi) == (column(5, 20), wp.COLUMN_COUNT_LIMIT)
+    assert first.row_updates == wp.ROWS and first.column_updates == wp.ROWS
+    assert second.row_updates == wp.ROWS and second.column_updates == 0
+    assert first.least_cycles > wp.WHOLE_STEP_LIMIT
+    assert region.whole_step_floor == wp.WHOLE_STEP_LIMIT
+    assert region.analysis.rebuilds == 1
+
+
+def test_regions_without_a_step_have_no_whole_step_floor(outcomes):
+    for name in ("single_fails", "table_overflow"):
+        region = outcomes[name].regions[0]
+        assert region.steps == 0 and region.whole_step_floor == 0
+    assert outcomes["single_fails"].words == [(wp.verdict_word(wp.VERDICT_REPAIRABLE, 0, 0), wp.MASK_ALL)]
+
+
+def test_rebuild_flags_mark_the_verdicts_that_end_a_rebuild(outcomes):
+    flagged = sorted(name for name, chip in outcomes.items() if chip.rebuild_verdicts())
+    assert flagged == ["full_codeword_index", "r1_shorted_pair", "r9_shared_columns"]
+    for name in flagged:
+        chip = outcomes[name]
+        (region,) = chip.regions
+        assert chip.rebuild_verdicts() == 1 and region.steps > 0
+        assert region.analysis.verdict_rebuilds == 1 and not region.analysis.steps[-1].rebuilt
+    for name in ("table_overflow", "single_fails"):
+        assert not outcomes[name].regions[0].verdict_ends_rebuild
+
+
+def test_rebuild_after_the_only_step_ends_in_the_verdict():
+    # 300 rows, one codeword-0 entry each at bits 5 and 6, on sets three apart
+    fails = [(row, 0, bit) for row in range(0, 900, 3) for bit in (5, 6)]
+    assert len({wp.set_index(row, 0) for row, _, _ in fails}) == 300
+    region = region_with(fails)
+    (step,) = region.analysis.steps
+    assert step.line == column(0, 5) and not step.rebuilt and step.row_list == wp.LIST_SIZE
+    assert region.analysis.rebuilds == 1 and region.verdict_ends_rebuild
+    assert region.analysis.verdict == wp.VERDICT_REPAIRABLE
+    shorted = cases.run_case(cases.load(cases.CASES / "r1_shorted_pair.json")).regions[0]
+    assert (shorted.steps, shorted.analysis.rebuilds, shorted.verdict_ends_rebuild) == (1, 1, True)
+
+
+def test_whole_step_floor_counts_the_busier_pair():
+    fails = [(row, 4, bit) for row in range(40) for bit in (7, 8)]
+    fails += [(100, codeword, bit) for codeword in range(16) for bit in (1, 2)]
+    region = region_with(fails)
+    first, second = region.analysis.steps
+    assert first.line == column(4, 7) and (first.row_updates, first.column_updates) == (40, 40)
+    assert second.line == (ROW, 100) and (second.row_updates, second.column_updates) == (0, 32)
+    assert (first.least_cycles, second.least_cycles) == (80, 64)
+    assert region.whole_step_floor == 80
+
+
 # SWEEP ORDER AND ROW LIST
 
 def test_column_step_reads_each_row_at_its_sweep_position():
@@ -426,7 +493,7 @@ def test_vector_formats():
         for kind in ("exp", "mask", "regs"):
             values = files[f"{name}_{kind}.hex"].split()
             assert int(values[0], 16) == len(values) - 1 and all(len(value) == 4 for value in values)
-        assert len(files[f"{name}_regs.hex"].split()) == 6
+        assert len(files[f"{name}_regs.hex"].split()) == 8
 
 
 # DESIGN REVIEW S2
