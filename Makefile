@@ -188,7 +188,7 @@ layout-picture: $(BUILD)/6_final.gds
 # PINOUT
 # doc/pinout.rst is written by scripts/pinout.py from the final database, which is read and never remade here. The
 # script fails when its mode table and the database's ports disagree, and must do so on both cases in
-# tests/cases/pinout/. PINOUT_DB=build/eco1/6_final.odb writes release 1.2's, which differs from release 1.1's only
+# tests/cases/pinout/.
 # in its first line, since the ECO keeps the pads, pins and pin order.
 PINOUT_DB ?= $(BUILD)/6_final.odb
 .PHONY: pinout pinout-bad
@@ -268,173 +268,60 @@ ci-flow: $(BUILD)/4_1_global.odb
 	openroad -python -exit scripts/check_floorplan.py $<
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(BUILD)/early
 
-# ECO 1: WHOLE-STEP REGISTER (RELEASE 1.2)
-# The RTL and test patches of eco/eco1 are applied to a copy of the sources, which is synthesized with the flow's
-# own script. The ECO then works on the routed database of release 1.1: the changed registers' cones are copied in
-# from the new netlist and placed among locked cells, the new flip-flops join the clock tree's leaves and chain 2,
-# the changed nets are routed again, and timing is repaired on the extraction in rounds, as in the flow's own ECO.
-ECO1 := build/eco1
-ECO1_SRC := $(ECO1)/src
-ECO1_CONFIG := signoff/windowpane_ra_eco1.toml
-ECO1_ROUNDS ?= 4
-ECO1_CHANGED := ^u_core\.spi_read_data\[([0-9]|1[0-2])\]
-ECO1_RTL = $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
-ECO1_SOURCES = $(shell find rtl tb model tests -type f -not -name '*.pyc' | sort) design.json
-
-.PHONY: eco1-src eco1 eco1-finish
-eco1-src: $(ECO1)/design.json
-eco1: $(ECO1)/6_final.odb
-eco1-finish: $(ECO1)/6_final.gds
-
-$(ECO1)/src.inputs: FORCE
-	@$(STAMP) $@ $(ECO1_SOURCES) eco/eco1/rtl.patch eco/eco1/test.patch
-
-# The sign-off configuration of the ECO reads this design file, which names the patched copies.
-$(ECO1)/design.json: $(ECO1)/src.inputs
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp -r rtl tb model tests $(ECO1_SRC)/
-	patch -d $(ECO1_SRC) -p1 -s --no-backup-if-mismatch < eco/eco1/rtl.patch
-	patch -d $(ECO1_SRC) -p1 -s --no-backup-if-mismatch < eco/eco1/test.patch
-	python3 -c 'import json, sys; design = json.load(open("design.json")); src = sys.argv[1]; \
-	    design["files"] = [src + "/" + name for name in design["files"]]; bench = design["bench"]; \
-	    bench["files"] = [src + "/" + name for name in bench["files"]]; \
-	    bench["data"] = [src + "/" + name for name in bench["data"]]; design["model"] = src + "/" + design["model"]; \
-	    json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO1_SRC) $@
-
-$(ECO1)/1_synth.inputs: $(ECO1)/design.json FORCE
-	$(STAMP) $@ $(ECO1)/design.json $(ECO1_RTL) flow/synth.tcl DESIGN_TOP=$(DESIGN_TOP)
-
-$(ECO1)/1_synth.v: $(ECO1)/1_synth.inputs
-	RTL_FILES="$(ECO1_RTL)" SYNTH_OUT=$@ SYNTH_REPORT=$(ECO1)/1_synth.stat yosys -c flow/synth.tcl \
-	    > $(ECO1)/1_synth.log
-	python3 flow/count_cells.py $@ | tee $(ECO1)/1_synth.cells
-
-$(ECO1)/1_cones.inputs: $(BUILD)/6_final.odb $(ECO1)/1_synth.v FORCE
-	$(STAMP) $@ $(BUILD)/6_final.odb $(ECO1)/1_synth.v eco/cones.py "CHANGED=$(ECO1_CHANGED)"
-
-$(ECO1)/1_cones.odb: $(ECO1)/1_cones.inputs
-	openroad -python -exit eco/cones.py $(BUILD)/6_final.odb $(ECO1)/1_synth.v $@ --changed '$(ECO1_CHANGED)' \
-	    --prefix eco1 --report $(ECO1)/1_cones.json > $(ECO1)/1_cones.log
-
-$(ECO1)/2_place.inputs: $(ECO1)/1_cones.odb FORCE
-	$(STAMP) $@ $< flow/setup.tcl eco/place.tcl eco/fill.tcl
-
-$(ECO1)/2_place.odb: $(ECO1)/2_place.inputs
-	ECO_INPUT=$(ECO1)/1_cones.odb ECO_OUTPUT=$@ ECO_PREFIX=eco1 $(OPENROAD) eco/place.tcl > $(ECO1)/2_place.log
-
-$(ECO1)/3_hookup.inputs: $(ECO1)/2_place.odb FORCE
-	$(STAMP) $@ $< $(ECO1)/1_cones.json eco/hookup.py
-
-$(ECO1)/3_hookup.odb: $(ECO1)/3_hookup.inputs
-	openroad -python -exit eco/hookup.py $(ECO1)/2_place.odb $(ECO1)/1_cones.json $@ --chain 2 --prefix eco1 \
-	    --report $(ECO1)/3_hookup.json > $(ECO1)/3_hookup.log
-
-# Nets that kept their cells in place keep their wires, less the branches to pins they lost; the rest lose them.
-$(ECO1)/3_nets.inputs: $(BUILD)/6_final.odb $(ECO1)/3_hookup.odb FORCE
-	$(STAMP) $@ $(BUILD)/6_final.odb $(ECO1)/3_hookup.odb eco/changed_nets.py
-
-$(ECO1)/3_nets.odb: $(ECO1)/3_nets.inputs
-	openroad -python -exit eco/changed_nets.py $(BUILD)/6_final.odb $(ECO1)/3_hookup.odb $@ \
-	    --changed $(ECO1)/3_changed_nets.txt --reroute $(ECO1)/3_reroute_nets.txt > $(ECO1)/3_nets.log
-
-$(ECO1)/4_route.inputs: $(ECO1)/3_nets.odb FORCE
-	$(STAMP) $@ $< $(ECO1)/3_reroute_nets.txt flow/setup.tcl eco/route.tcl eco/fill.tcl eco/check_wires.py
-
-$(ECO1)/4_route.odb: $(ECO1)/4_route.inputs
-	ECO_INPUT=$(ECO1)/3_nets.odb ECO_NETS=$(ECO1)/3_reroute_nets.txt ECO_OUTPUT=$(ECO1)/4_route_unchecked.odb \
-	    ECO_PREFIX=eco1 $(OPENROAD) eco/route.tcl > $(ECO1)/4_route.log
-	cd eco && openroad -python -exit check_wires.py ../$(ECO1)/4_route_unchecked.odb ../$(ECO1)/3_changed_nets.txt \
-	    > ../$(ECO1)/4_route_wires.log || { tail -n 25 ../$(ECO1)/4_route_wires.log; exit 1; }
-	mv $(ECO1)/4_route_unchecked.odb $@
-
-$(ECO1)/5_3_eco.inputs: $(ECO1)/4_route.odb FORCE
-	$(STAMP) $@ $< flow/setup.tcl flow/extract.tcl eco/timing.tcl eco/fill.tcl flow/repair_constraints.tcl \
-	    $(SDC_FILES) ECO_ROUNDS=$(ECO1_ROUNDS)
-
-$(ECO1)/5_3_eco.odb: $(ECO1)/5_3_eco.inputs
-	last=$(ECO1)/4_route.odb; \
-	for round in $$(seq 1 $(ECO1_ROUNDS)); do \
-	    EXTRACT_DB=$$last EXTRACT_SPEF=$(ECO1)/5_extract_$$round.spef $(OPENROAD) flow/extract.tcl \
-	        > $(ECO1)/5_extract_$$round.log || exit 1; \
-	    ECO_INPUT=$$last ECO_SPEF=$(ECO1)/5_extract_$$round ECO_OUTPUT=$(ECO1)/5_timing_$$round.odb ECO_PREFIX=eco1 \
-	        $(OPENROAD) eco/timing.tcl > $(ECO1)/5_timing_$$round.log || exit 1; \
-	    last=$(ECO1)/5_timing_$$round.odb; \
-	    if grep -q '^ECO: met on the extraction' $(ECO1)/5_timing_$$round.log; then break; fi; \
-	done; \
-	cp $$last $@
-
-$(ECO1)/6_final.inputs: $(ECO1)/5_3_eco.odb FORCE
-	$(STAMP) $@ $< flow/setup.tcl eco/finish.tcl flow/extract.tcl eco/check_wires.py
-
-$(ECO1)/6_final.odb: $(ECO1)/6_final.inputs
-	ECO_INPUT=$(ECO1)/5_3_eco.odb ECO_OUTPUT=$@ ECO_PREFIX=eco1 $(OPENROAD) eco/finish.tcl > $(ECO1)/6_final.log
-	cd eco && openroad -python -exit check_wires.py ../$@ --all > ../$(ECO1)/6_wires.log || \
-	    { tail -n 25 ../$(ECO1)/6_wires.log; exit 1; }
-	EXTRACT_DB=$@ EXTRACT_SPEF=$(ECO1)/6_final.spef $(OPENROAD) flow/extract.tcl > $(ECO1)/6_extract.log
-
-$(ECO1)/6_gds.inputs: $(ECO1)/6_final.odb FORCE
-	$(STAMP) $@ $< flow/stream.py
-
-$(ECO1)/6_final.gds: $(ECO1)/6_gds.inputs
-	die=$$(awk '/^DIEAREA/ {print $$7 / 1000}' $(ECO1)/6_final.def); \
-	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
-	    -rd width=$$die -rd height=$$die -rd output=$(ECO1)/6_sealring.gds > $(ECO1)/6_sealring.log 2>&1
-	klayout -zz -r flow/stream.py -rd routed=$(ECO1)/6_final.def -rd seal_ring=$(ECO1)/6_sealring.gds \
-	    -rd output=$@ -rd design=$(DESIGN_TOP) > $(ECO1)/6_stream.log 2>&1
-
-# The ECO's pictures: its new cells in their window (eco/picture.py, from the final database) and its GDS.
-.PHONY: eco1-pictures
-eco1-pictures:
-	openroad -python -exit eco/picture.py $(ECO1)/6_final.odb $(ECO1)/1_cones.json runs/eco1_cells.png --prefix eco1
-	klayout -zz -r flow/layout_picture.py -rd layout=$(ECO1)/6_final.gds -rd picture=runs/layout_eco1.png
-
-# The frozen table of the ECO's sign-off configuration, written from the start and final databases. It is
-# committed, so the command holds the next build of the ECO to what this one removed and moved.
-ECO1_FROZEN_DB ?= $(ECO1)/6_final.odb
-ECO1_FROZEN_NOTE ?=
-ECO1_FROZEN_REASON := ECO 1 adds the 27 flip-flops of the whole-step register (u_core.u_analysis.u_seq.whole_open, \
-    whole_count and u_core.stat_whole_step), five leaf clock buffers for them, and the cells named eco1_*, which are \
-    the copied cones, the timing repair and fill. It removes the read multiplexer cells of spi_read_data that the \
-    copied cone replaces and nothing else reads, with the three buffers that fed only them (place11221 to \
-    place11223), the fill cells where new cells sit, and the hold delay cells that \
-    the timing rounds take off setup paths. The timing rounds size up two buffers of release 1.1 on setup paths \
-    (place11281 and place11295, sg13g2_buf_2 to sg13g2_buf_4), which legalization then moves by under 5 um. The new \
-    flip-flops are new sinks of the group 2 clock tree.
-.PHONY: eco1-frozen
-eco1-frozen:
-	openroad -python -exit eco/frozen.py $(BUILD)/6_final.odb $(ECO1_FROZEN_DB) signoff/windowpane_ra_eco1.frozen.toml \
-	    --start $(BUILD)/6_final.odb --prefix eco1 --registers $(ECO1)/1_cones.json \
-	    --reason "$(ECO1_FROZEN_REASON)" --note "$(ECO1_FROZEN_NOTE)"
-
 # FULL SIGN-OFF
-# Rebuilds release 1.1 and its ECO 1 from the RTL to GDS, then runs the sign-off command on both configurations side
-# by side, and the layout checks, the netlist checks and the IR drop on both final databases. The step-time check
-# runs once, on the release 1.1 RTL, whose steps the ECO does not change. The commands run in the background and
-# end long after the project's own checks, so the IR record of release 1.2 (runs/ir_and_hold.txt), which refuses a
-# dirty tree, is written before a run with SIGNOFF_ARGS=--record rewrites runs/signoff.csv at their end. Every step
-# runs even when an earlier one fails, and the target fails if any did.
+# Builds the design from a clean checkout to GDS, then runs the sign-off command beside the project's own checks on
+# the final database and netlist. The command runs in the background and ends long after the own checks, so the IR
+# record (runs/ir_and_hold.txt), which refuses a dirty tree, is written before a run with SIGNOFF_ARGS=--record
+# rewrites runs/signoff.csv at its end. Every step runs even when an earlier one fails, and the target fails if any
+# did.
 SIGNOFF_ARGS ?=
-signoff: $(BUILD)/6_final.gds $(ECO1)/6_final.gds
+signoff: $(BUILD)/6_final.gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/full > build/signoff_full.log 2>&1 & \
 	signoff_pid=$$!; \
-	signoff run $(ECO1_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/eco1 > build/signoff_eco1.log 2>&1 & \
-	eco1_pid=$$!; \
 	$(MAKE) layout-checks || status=1; \
-	$(MAKE) layout-checks LAYOUT_DB=$(ECO1)/6_final.odb LAYOUT_DIR=$(ECO1) || status=1; \
-	openroad -python -exit scripts/check_floorplan.py $(ECO1)/6_final.odb --chains-only || status=1; \
+	$(MAKE) spi-inputs SPI_DB=$(BUILD)/6_final.odb SPI_SPEF=$(BUILD)/6_final.spef || status=1; \
 	$(MAKE) step-time || status=1; \
+	$(MAKE) status-crossing || status=1; \
 	for check in ir-drop scan-flush bist-netlist xcheck; do \
-	    $(MAKE) $$check NETLIST_DB=$(BUILD)/6_final.odb IR_SPEF=$(BUILD)/6_final.spef || status=1; \
-	    $(MAKE) $$check NETLIST_DB=$(ECO1)/6_final.odb IR_SPEF=$(ECO1)/6_final.spef NETLIST_DIR=$(ECO1)/netlist \
-	        IR_EXCERPT=runs/ir_and_hold.txt || status=1; \
+	    $(MAKE) $$check NETLIST_DB=$(BUILD)/6_final.odb IR_SPEF=$(BUILD)/6_final.spef IR_EXCERPT=runs/ir_and_hold.txt \
+	        || status=1; \
 	done; \
 	wait $$signoff_pid || status=1; \
-	wait $$eco1_pid || status=1; \
 	tail -n 40 build/signoff_full.log; \
-	tail -n 40 build/signoff_eco1.log; \
 	exit $$status
+
+# SPI INPUT TIMING
+# spi_mosi and spi_cs_n are timed from the falling edge of spi_sclk in the functional and BIST modes, at both
+# corners. The check fails on a path launched from the rising edge or with negative slack. The bad run reads a copy
+# of the constraints with -clock_fall taken off the SPI input delays and must fail.
+SPI_DB ?= $(BUILD)/4_1_global.odb
+SPI_SPEF ?=
+SPI_DIR ?= $(BUILD)/spi_inputs
+.PHONY: spi-inputs spi-inputs-bad
+spi-inputs:
+	mkdir -p $(SPI_DIR)
+	status=0; \
+	for corner in slow fast; do \
+	    for mode in func bist; do \
+	        log=$(SPI_DIR)/$${mode}_$$corner.log; \
+	        DATABASE=$(SPI_DB) SPEF=$(SPI_SPEF) CORNER=$$corner MODE=$$mode CONSTRAINTS=constraints $(OPENROAD) \
+	            scripts/check_spi_inputs.tcl > $$log 2>&1 || status=1; \
+	        grep -E '^(spi|SPI)' $$log || { echo "spi inputs $$mode $$corner: no result"; status=1; }; \
+	    done; \
+	done; \
+	exit $$status
+
+spi-inputs-bad:
+	mkdir -p $(SPI_DIR)/bad_constraints
+	cp constraints/*.sdc $(SPI_DIR)/bad_constraints/
+	sed -i '/spi_mosi spi_cs_n/ s/ -clock_fall//' $(SPI_DIR)/bad_constraints/mission.sdc
+	status=0; DATABASE=$(SPI_DB) SPEF=$(SPI_SPEF) CORNER=slow MODE=func CONSTRAINTS=$(SPI_DIR)/bad_constraints \
+	    $(OPENROAD) scripts/check_spi_inputs.tcl > $(SPI_DIR)/bad.log 2>&1 || status=$$?; \
+	grep -E '^(spi|SPI)' $(SPI_DIR)/bad.log || true; \
+	if [ $$status -ne 1 ]; then echo "check_spi_inputs gave exit $$status on the rising-edge constraints, not a miss"; \
+	    exit 1; fi
+	echo "check_spi_inputs failed on the rising-edge constraints, as it must"
 
 clean-flow:
 	rm -rf $(BUILD)

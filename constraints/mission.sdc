@@ -24,8 +24,10 @@ set_output_delay -clock res_clk -max 4.5 [get_ports {res_valid res_data*}]
 set_output_delay -clock res_clk -min 0.0 [get_ports {res_valid res_data*}]
 
 # SPI PORT
-set_input_delay -clock spi_clk -max 16.0 [get_ports {spi_mosi spi_cs_n}]
-set_input_delay -clock spi_clk -min 0.0 [get_ports {spi_mosi spi_cs_n}]
+# Mode 0: the master changes spi_mosi and spi_cs_n after the falling edge of spi_sclk, so their delays count
+# from that edge and leave half a period before the rising edge that samples them.
+set_input_delay -clock spi_clk -clock_fall -max 16.0 [get_ports {spi_mosi spi_cs_n}]
+set_input_delay -clock spi_clk -clock_fall -min 0.0 [get_ports {spi_mosi spi_cs_n}]
 set_output_delay -clock spi_clk -max 16.0 [get_ports spi_miso]
 set_output_delay -clock spi_clk -min 0.0 [get_ports spi_miso]
 

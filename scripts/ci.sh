@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: model tests, sign-off of the sources and the bench, and the flow through global placement, for
-# release 1.1 and for the patched copy of ECO 1.
+# Landing checks: model tests, sign-off of the sources and the bench, and the flow through global placement.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -33,20 +32,13 @@ signoff_run() {
 signoff_run > "$LOGS/signoff.log" 2>&1 &
 signoff_pid=$!
 
-# ECO 1 applies its patches to a copy of the sources, whose model and bench are checked the same way.
-step eco1-src make eco1-src
-eco1_run() {
-    signoff run signoff/windowpane_ra_eco1.toml -j "$THREADS" --only lock,design,bench --out build/signoff/ci_eco1
-}
-eco1_run > "$LOGS/signoff_eco1.log" 2>&1 &
-eco1_pid=$!
-
 step model python3 -m pytest -q tests/test_model.py
-step eco1-model python3 -m pytest -q build/eco1/src/tests/test_model.py
 step latency make ingress-latency THREADS="$THREADS"
 step latency-bad make ingress-latency-bad THREADS="$THREADS"
 step flow make ci-flow THREADS="$THREADS"
 step floorplan-bad make check-floorplan-bad THREADS="$THREADS"
+step spi-inputs make spi-inputs THREADS="$THREADS"
+step spi-inputs-bad make spi-inputs-bad THREADS="$THREADS"
 
 echo "=== signoff: --only lock,design,bench,coverage,mutants"
 if wait "$signoff_pid"; then
@@ -58,17 +50,6 @@ else
     echo "--- signoff FAILED"
 fi
 tail -n 40 "$LOGS/signoff.log"
-
-echo "=== signoff-eco1: --only lock,design,bench"
-if wait "$eco1_pid"; then
-    passed=$((passed + 1))
-    echo "--- signoff-eco1 passed"
-else
-    failed=$((failed + 1))
-    failures+=("signoff-eco1")
-    echo "--- signoff-eco1 FAILED"
-fi
-tail -n 40 "$LOGS/signoff_eco1.log"
 
 if [ "$failed" -gt 0 ]; then
     echo "failed steps: ${failures[*]}"
