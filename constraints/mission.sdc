@@ -48,14 +48,18 @@ set_false_path -hold -from [get_ports rst_n]
 # while the toggle crosses, so each direction is bounded to one core period.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks spi_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks spi_clk] -to [get_clocks core_clk]
-# Read data and status are held in the core domain for the whole SPI byte that shifts them out.
+# Read data and the status snapshot are held in the core domain from a few core cycles after their request until
+# the SPI byte that shifts them out, and frame_armed reaches the SPI frame reset only through an AND with spi_cs_n
+# low.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_clk]
 
-# spi_cs_n reaches the core domain only at the scan input of chain 1, which scan_en deselects outside shift. It is
-# bounded like an asynchronous input, with its 16 ns board delay inside the bound. The bound leaves 14 ns inside
-# the die, because in test modes the chain's first flip-flop takes the scan clock about 3 ns after the pad's edge,
-# and the hold delay that this input needs there also lies on this path.
+# spi_cs_n reaches the core domain at u_core.u_resets.frame_armed, at its data and reset pins, without a
+# synchronizer. That flip-flop only arms the SPI frame reset, and a late value can only meet a fall of spi_cs_n
+# with spi_sclk low. In shift it also reaches the scan input of chain 1. It is bounded like an asynchronous
+# input, with its 16 ns board delay inside the bound. The bound leaves 14 ns inside the die, because in test
+# modes the chain's first flip-flop takes the scan clock about 3 ns after the pad's edge, and the hold delay that
+# this input needs there also lies on this path.
 set_max_delay 30.0 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks core_clk]
 
 source [file join [file dirname [info script]] board.sdc]

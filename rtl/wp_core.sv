@@ -220,53 +220,58 @@ module wp_core (
   logic [15:0] spi_write_data;
   logic        spi_write_toggle;
   logic        spi_read_toggle;
+  logic        spi_status_toggle;
   logic [15:0] spi_read_data;
   logic [3:0]  spi_status;
   logic        spi_data_out;
 
-  // The request toggles and holding registers take rst_n directly, because
-  // spi_sclk rests while rst_n is released and runs only inside frames.
+  // The request toggles and their address and data registers take rst_n
+  // directly, because spi_sclk runs only inside frames. They load only at bits
+  // 2, 8 and 24 of a frame that the frame reset has let run, so the release of
+  // rst_n never meets a change at their inputs.
   wp_spi u_spi (
-    .clk          (clk_spi_g),
-    .rst_n        (rst_n),
-    .frame_rst_n  (frame_rst_n),
-    .mosi         (spi_mosi),
-    .miso         (spi_data_out),
-    .status       (spi_status),
-    .read_data    (spi_read_data),
-    .addr         (spi_addr),
-    .write_data   (spi_write_data),
-    .write_toggle (spi_write_toggle),
-    .read_toggle  (spi_read_toggle)
+    .clk           (clk_spi_g),
+    .rst_n         (rst_n),
+    .frame_rst_n   (frame_rst_n),
+    .mosi          (spi_mosi),
+    .miso          (spi_data_out),
+    .status        (spi_status),
+    .read_data     (spi_read_data),
+    .addr          (spi_addr),
+    .write_data    (spi_write_data),
+    .write_toggle  (spi_write_toggle),
+    .read_toggle   (spi_read_toggle),
+    .status_toggle (spi_status_toggle)
   );
 
   wp_regs u_regs (
-    .clk              (clk_core_g[2]),
-    .chip_rst_n       (chip_rst_n),
-    .core_rst_n       (core_rst_n),
-    .spi_addr         (spi_addr),
-    .spi_write_data   (spi_write_data),
-    .spi_write_toggle (spi_write_toggle),
-    .spi_read_toggle  (spi_read_toggle),
-    .spi_read_data    (spi_read_data),
-    .spi_status       (spi_status),
-    .soft_request     (soft_request),
-    .bist_start       (bist_start),
-    .fault_enable     (fault_enable),
-    .fault_number     (fault_number),
-    .status           (status),
-    .stat_verdict     (stat_verdict),
-    .stat_spares      (stat_spares),
-    .stat_records     (stat_records),
-    .stat_bad_records (stat_bad_records),
-    .stat_overflows   (stat_overflows),
-    .stat_repeats     (stat_repeats),
-    .stat_steps       (stat_steps),
-    .stat_last_step   (stat_last_step),
-    .stat_max_step    (stat_max_step),
-    .stat_whole_step  (stat_whole_step),
-    .bist_fail        (bist_fail),
-    .bist_ended       (bist_ended)
+    .clk               (clk_core_g[2]),
+    .chip_rst_n        (chip_rst_n),
+    .core_rst_n        (core_rst_n),
+    .spi_addr          (spi_addr),
+    .spi_write_data    (spi_write_data),
+    .spi_write_toggle  (spi_write_toggle),
+    .spi_read_toggle   (spi_read_toggle),
+    .spi_status_toggle (spi_status_toggle),
+    .spi_read_data     (spi_read_data),
+    .spi_status        (spi_status),
+    .soft_request      (soft_request),
+    .bist_start        (bist_start),
+    .fault_enable      (fault_enable),
+    .fault_number      (fault_number),
+    .status            (status),
+    .stat_verdict      (stat_verdict),
+    .stat_spares       (stat_spares),
+    .stat_records      (stat_records),
+    .stat_bad_records  (stat_bad_records),
+    .stat_overflows    (stat_overflows),
+    .stat_repeats      (stat_repeats),
+    .stat_steps        (stat_steps),
+    .stat_last_step    (stat_last_step),
+    .stat_max_step     (stat_max_step),
+    .stat_whole_step   (stat_whole_step),
+    .bist_fail         (bist_fail),
+    .bist_ended        (bist_ended)
   );
 
   // SCAN TAILS

@@ -70,22 +70,47 @@ module wp_list_build (
   logic       row_wait_data;
   logic       row_have;
   logic [3:0] row_taken;
-  logic [3:0] row_listed;
+  logic [3:0] row_failing;      // multi-fail count of 1 or more
+  logic [3:0] row_must;
+  logic [3:0] row_open;         // the list can take the lane now
   logic [3:0] row_left;
+  logic [3:0] row_below;        // some lower lane is left
   logic [3:0] row_pick;
+  logic       row_pick_must;
+  logic [3:0] row_keep;         // the list can still take the lane after this cycle's push
   logic [1:0] row_lane;
   logic [9:0] row_index;
   logic       row_word_done;
   logic       row_last;
   logic       row_take;
+  logic       row_drop;
+  logic       row_drop_late;
+  logic [8:0] row_total;
+  logic [8:0] row_must_total;
+  logic       row_full;
+  logic       row_full_next;
+  logic       row_must_full;
+  logic       row_must_full_next;
+
+  // The fill's counts trail the picks by two cycles, so the build keeps its own copy. A lane that the
+  // list would drop is never picked, and the word is left once no remaining lane can be listed.
+  assign row_full           = row_total[8];
+  assign row_full_next      = (row_total == 9'd255);
+  assign row_must_full      = row_must_total[8];
+  assign row_must_full_next = (row_must_total == 9'd255);
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      row_listed[k] = (row_data[8*k +: 5] != 5'd0);
+      row_failing[k] = (row_data[8*k +: 5] != 5'd0);
+      row_must[k]    = row_data[8*k + 7] || (row_data[8*k +: 5] > cols_left);
     end
-    row_left = row_listed & ~row_taken;
-    row_pick = row_left & (~row_left + 4'd1);
-    row_lane = 2'd0;
+    row_open      = row_failing & ({4{!row_full}} | (row_must & {4{!row_must_full}}));
+    row_left      = row_open & ~row_taken;
+    row_below     = {|row_left[2:0], |row_left[1:0], row_left[0], 1'b0};
+    row_pick      = row_left & ~row_below;
+    row_pick_must = ((row_pick & row_must) != 4'd0);
+    row_keep      = (row_must & {4{!(row_must_full_next && row_pick_must)}}) | (~row_must & {4{!row_full_next}});
+    row_lane      = 2'd0;
     for (int k = 3; k >= 0; k--) begin
       if (row_pick[k]) begin
         row_lane = 2'(k);
@@ -94,10 +119,11 @@ module wp_list_build (
   end
 
   assign row_take      = row_have && (row_left != 4'd0);
-  assign row_word_done = row_have && ((row_left & ~row_pick) == 4'd0);
+  assign row_word_done = row_have && ((row_left & row_below & row_keep) == 4'd0);
   assign row_last      = (row_index == 10'd1023);
   assign row_read      = first || (row_word_done && !row_last);
   assign row_word      = first ? 10'd0 : row_index + 1'b1;
+  assign row_drop      = row_word_done && ((row_failing & ~row_taken & ~row_pick) != 4'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -135,6 +161,20 @@ module wp_list_build (
     end
   end
 
+  // Own list counts
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_total      <= '0;
+      row_must_total <= '0;
+    end else if (start) begin
+      row_total      <= '0;
+      row_must_total <= '0;
+    end else if (row_take) begin
+      row_total      <= row_total + 9'(!row_full);
+      row_must_total <= row_must_total + 9'(row_pick_must);
+    end
+  end
+
   // COLUMN SIDE
   // Word 28c + q holds bit positions 5q to 5q + 4 of codeword c; positions above 135 stay empty.
   logic       col_busy;
@@ -144,23 +184,46 @@ module wp_list_build (
   logic [3:0] col_codeword;
   logic [7:0] col_base;       // bit position of lane 0
   logic [4:0] col_taken;
-  logic [4:0] col_listed;
+  logic [4:0] col_failing;
+  logic [4:0] col_must;
+  logic [4:0] col_open;
   logic [4:0] col_left;
+  logic [4:0] col_below;
   logic [4:0] col_pick;
+  logic       col_pick_must;
+  logic [4:0] col_keep;
   logic [2:0] col_lane;
   logic [7:0] col_bit;
   logic [8:0] col_index;
   logic       col_word_done;
   logic       col_last;
   logic       col_take;
+  logic       col_drop;
+  logic       col_drop_late;
+  logic [8:0] col_total;
+  logic [8:0] col_must_total;
+  logic       col_full;
+  logic       col_full_next;
+  logic       col_must_full;
+  logic       col_must_full_next;
+
+  assign col_full           = col_total[8];
+  assign col_full_next      = (col_total == 9'd255);
+  assign col_must_full      = col_must_total[8];
+  assign col_must_full_next = (col_must_total == 9'd255);
 
   always_comb begin
     for (int k = 0; k < 5; k++) begin
-      col_listed[k] = (col_data[12*k +: 12] != 12'd0) && (col_base <= 8'(135 - k));
+      col_failing[k] = (col_data[12*k +: 12] != 12'd0) && (col_base <= 8'(135 - k));
+      col_must[k]    = (col_data[12*k + 5 +: 7] != 7'd0) || (col_data[12*k +: 5] > rows_left);
     end
-    col_left = col_listed & ~col_taken;
-    col_pick = col_left & (~col_left + 5'd1);
-    col_lane = 3'd0;
+    col_open      = col_failing & ({5{!col_full}} | (col_must & {5{!col_must_full}}));
+    col_left      = col_open & ~col_taken;
+    col_below     = {|col_left[3:0], |col_left[2:0], |col_left[1:0], col_left[0], 1'b0};
+    col_pick      = col_left & ~col_below;
+    col_pick_must = ((col_pick & col_must) != 5'd0);
+    col_keep      = (col_must & {5{!(col_must_full_next && col_pick_must)}}) | (~col_must & {5{!col_full_next}});
+    col_lane      = 3'd0;
     for (int k = 4; k >= 0; k--) begin
       if (col_pick[k]) begin
         col_lane = 3'(k);
@@ -170,10 +233,11 @@ module wp_list_build (
 
   assign col_bit       = col_base + 8'(col_lane);
   assign col_take      = col_have && (col_left != 5'd0);
-  assign col_word_done = col_have && ((col_left & ~col_pick) == 5'd0);
+  assign col_word_done = col_have && ((col_left & col_below & col_keep) == 5'd0);
   assign col_last      = (col_index == 9'd447);
   assign col_read      = first || (col_word_done && !col_last);
   assign col_word      = first ? 9'd0 : col_index + 1'b1;
+  assign col_drop      = col_word_done && ((col_failing & ~col_taken & ~col_pick) != 5'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -221,24 +285,46 @@ module wp_list_build (
     end
   end
 
+  // Own list counts
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      col_total      <= '0;
+      col_must_total <= '0;
+    end else if (start) begin
+      col_total      <= '0;
+      col_must_total <= '0;
+    end else if (col_take) begin
+      col_total      <= col_total + 9'(!col_full);
+      col_must_total <= col_must_total + 9'(col_pick_must);
+    end
+  end
+
   // PUSHES
   // The pushes leave through registers, which keep the list fill and the list port off the path from the
   // counters' read data. A stage on the read data itself would add a cycle to every counter word.
+  //
+  // A dropped lane still has to mark the list incomplete, so it is sent as an other line, which a full
+  // list never writes. It goes out in the cycle after the word, or one later behind the word's last pick,
+  // and then finds the fill's counts as full as the build's own.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       row_push      <= 1'b0;
       row_push_must <= 1'b0;
       row_push_line <= '0;
+      row_drop_late <= 1'b0;
       col_push      <= 1'b0;
       col_push_must <= 1'b0;
       col_push_line <= '0;
+      col_drop_late <= 1'b0;
     end else begin
-      row_push      <= row_take && !start;
-      row_push_must <= row_data[8*row_lane + 7] || (row_data[8*row_lane +: 5] > cols_left);
+      row_push      <= (row_take || row_drop || row_drop_late) && !start;
+      row_push_must <= row_take && row_must[row_lane];
       row_push_line <= {row_index, row_lane};
-      col_push      <= col_take && !start;
-      col_push_must <= (col_data[12*col_lane +: 12] > 12'(rows_left));
+      row_drop_late <= row_drop && row_take && !start;
+      col_push      <= (col_take || col_drop || col_drop_late) && !start;
+      col_push_must <= col_take && col_must[col_lane];
       col_push_line <= {col_codeword, col_bit};
+      col_drop_late <= col_drop && col_take && !start;
     end
   end
 

@@ -9,8 +9,9 @@ module wp_regs (
   input  logic [15:0] spi_write_data,
   input  logic        spi_write_toggle,
   input  logic        spi_read_toggle,
+  input  logic        spi_status_toggle,
   output logic [15:0] spi_read_data,
-  output logic [3:0]  spi_status,
+  output logic [3:0]  spi_status,       // ready, region open, analysis running, BIST running
 
   // Control
   output logic        soft_request,
@@ -58,10 +59,13 @@ module wp_regs (
   // Kept out of the soft reset, so a soft reset never replays an old request.
   logic write_sync;
   logic read_sync;
+  logic status_sync;
   logic write_seen;
   logic read_seen;
+  logic status_seen;
   logic write_strobe;
   logic read_strobe;
+  logic status_strobe;
 
   wp_sync u_sync_write (
     .clk   (clk),
@@ -77,18 +81,28 @@ module wp_regs (
     .q     (read_sync)
   );
 
+  wp_sync u_sync_status (
+    .clk   (clk),
+    .rst_n (chip_rst_n),
+    .d     (spi_status_toggle),
+    .q     (status_sync)
+  );
+
   always_ff @(posedge clk or negedge chip_rst_n) begin
     if (!chip_rst_n) begin
-      write_seen <= 1'b0;
-      read_seen  <= 1'b0;
+      write_seen  <= 1'b0;
+      read_seen   <= 1'b0;
+      status_seen <= 1'b0;
     end else begin
-      write_seen <= write_sync;
-      read_seen  <= read_sync;
+      write_seen  <= write_sync;
+      read_seen   <= read_sync;
+      status_seen <= status_sync;
     end
   end
 
-  assign write_strobe = write_sync ^ write_seen;
-  assign read_strobe  = read_sync ^ read_seen;
+  assign write_strobe  = write_sync ^ write_seen;
+  assign read_strobe   = read_sync ^ read_seen;
+  assign status_strobe = status_sync ^ status_seen;
 
   // CONTROL PULSES
   // The address and data registers of the SPI domain hold still from the toggle
@@ -145,20 +159,28 @@ module wp_regs (
   end
 
   // HOLDING REGISTERS FOR THE SPI DOMAIN
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      spi_read_data <= 16'd0;
+    end else if (read_strobe) begin
+      spi_read_data <= read_value;
+    end
+  end
+
+  // STATUS SNAPSHOT
   // Ready needs one of the idle, region, analysis or BIST states as well as no
   // clear, so the status byte shows ready low in reset and before the clear starts.
+  // The four bits are taken in one cycle per frame and then held, so the byte
+  // always shows one state. A soft reset leaves the snapshot alone, because it
+  // could otherwise clear it while the frame logic loads it.
   logic ready;
 
   assign ready = (status[0] | status[1] | status[2] | status[4]) & !status[3];
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      spi_read_data <= 16'd0;
-      spi_status    <= 4'd0;
-    end else begin
-      if (read_strobe) begin
-        spi_read_data <= read_value;
-      end
+  always_ff @(posedge clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      spi_status <= 4'd0;
+    end else if (status_strobe) begin
       spi_status <= {ready, status[1], status[2], status[4]};
     end
   end

@@ -2,38 +2,32 @@
 module wp_spi (
   input  logic        clk,
   input  logic        rst_n,          // rst_n alone, for the requests and their holding registers
-  input  logic        frame_rst_n,    // rst_n low or spi_cs_n high
+  input  logic        frame_rst_n,    // spi_cs_n high, or a chip reset until spi_cs_n has risen
   input  logic        mosi,
   output logic        miso,
-  input  logic [3:0]  status,         // core domain: ready, region open, analysis running, BIST running
+  input  logic [3:0]  status,         // core domain, held from a few cycles after bit 2
   input  logic [15:0] read_data,      // core domain, held from a few cycles after bit 8
   output logic [6:0]  addr,
   output logic [15:0] write_data,
   output logic        write_toggle,
-  output logic        read_toggle
+  output logic        read_toggle,
+  output logic        status_toggle
 );
-
-  // STATUS SYNCHRONIZERS
-  logic [3:0] status_sync;
-
-  for (genvar i = 0; i < 4; i++) begin : g_status
-    wp_sync u_sync (
-      .clk   (clk),
-      .rst_n (rst_n),
-      .d     (status[i]),
-      .q     (status_sync[i])
-    );
-  end
 
   // FRAME SHIFTER
   // count holds the number of rising edges seen in the frame and stops at 24.
   logic [4:0]  count;
   logic [15:0] shift;
   logic        reading;
+  logic        status_edge;
   logic        address_edge;
   logic        data_edge;
   logic        write_edge;
 
+  // The status request leaves at the second edge and not the first, because
+  // count rests at zero while the frame logic is held in reset and spi_sclk may
+  // still run then.
+  assign status_edge  = count == 5'd1;
   assign address_edge = count == 5'd7;
   assign data_edge    = count == 5'd15 && reading;
   assign write_edge   = count == 5'd23 && !reading;
@@ -48,7 +42,7 @@ module wp_spi (
         count <= count + 5'd1;
       end
       if (address_edge) begin
-        shift   <= {status_sync, 4'b1010, 8'h00};
+        shift   <= {status, 4'b1010, 8'h00};
         reading <= !shift[6];
       end else if (data_edge) begin
         shift <= read_data;
@@ -65,11 +59,15 @@ module wp_spi (
   // Reset by rst_n alone, so raising spi_cs_n right after bit 24 cannot lose a write.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      addr         <= 7'd0;
-      write_data   <= 16'd0;
-      write_toggle <= 1'b0;
-      read_toggle  <= 1'b0;
+      addr          <= 7'd0;
+      write_data    <= 16'd0;
+      write_toggle  <= 1'b0;
+      read_toggle   <= 1'b0;
+      status_toggle <= 1'b0;
     end else begin
+      if (status_edge) begin
+        status_toggle <= !status_toggle;
+      end
       if (address_edge) begin
         addr <= {shift[5:0], mosi};
         if (!shift[6]) begin

@@ -69,8 +69,8 @@ to_ns = "recount_to_ns"
 # CLOCK-DOMAIN CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.spi_read_toggle", "u_core.spi_write_toggle", "u_core.u_spi.g_status[*].u_sync.d"]
-reason = "SPI requests and their acknowledgements cross as toggles, and the status bits as levels, each through a two-stage wp_sync."
+from = ["u_core.spi_read_toggle", "u_core.spi_write_toggle", "u_core.spi_status_toggle"]
+reason = "The read, write and status requests leave the SPI domain as toggles, and each enters the core domain through a two-stage wp_sync in the register file."
 
 [[crossing]]
 scheme = "qualified"
@@ -81,7 +81,27 @@ reason = "Address and write data stay still in the SPI domain from a request tog
 scheme = "other"
 from = ["u_core.spi_read_data"]
 to = ["u_core.u_spi.shift"]
-reason = "Read data is loaded in the core domain before the acknowledging toggle crosses back, and held for the whole SPI byte that shifts it out. The shift register loads it at a byte boundary that the frame sets, and the synchronised status tells the host that it is valid."
+reason = "Read data is loaded in the core domain before the acknowledging toggle crosses back, and held for the whole SPI byte that shifts it out. The shift register loads it at a byte boundary that the frame sets, and the status byte tells the host that it is valid."
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.spi_status"]
+to = ["u_core.u_spi.shift"]
+reason = "The core loads all four status bits in one cycle, at most four core cycles after the status toggle of bit 2, and holds them until the toggle of the next frame. The shift register takes them at bit 8, at least six spi_sclk periods (240 ns) after that toggle, so the byte always shows one state of the core."
+
+[[crossing]]
+scheme = "other"
+from = ["spi_cs_n", "rst_n"]
+to = ["u_core.u_resets.frame_armed"]
+modes = ["func", "bist"]
+reason = "frame_armed samples spi_cs_n without a synchroniser, and rst_n clears it while spi_cs_n is low. It rises only at a core edge that saw spi_cs_n high, so a late or metastable value meets a frame reset held by spi_cs_n high, or a fall of spi_cs_n with spi_sclk low and every frame flip-flop at its reset value."
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_resets.frame_armed"]
+to = ["u_core.u_spi.*"]
+modes = ["func", "bist"]
+reason = "frame_armed reaches the reset pins of the SPI frame logic only through an AND with spi_cs_n low. It falls with rst_n inside a frame and rises only at a core edge that saw spi_cs_n high, so the frame logic is released only by a fall of spi_cs_n."
 
 [[crossing]]
 scheme = "reset"
@@ -93,6 +113,7 @@ reason = "The chip reset is released into the core domain through its reset sync
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_core.u_spi.*", "u_core.spi_addr", "u_core.spi_write_data", "u_core.spi_read_toggle", "u_core.spi_write_toggle"]
+to = ["u_core.u_spi.*", "u_core.spi_addr", "u_core.spi_write_data", "u_core.spi_read_toggle", "u_core.spi_write_toggle",
+      "u_core.spi_status_toggle"]
 modes = ["func", "bist"]
-reason = "The SPI frame logic is reset by rst_n directly and released only while spi_sclk rests low before the first frame, so its release meets no clock edge."
+reason = "rst_n resets the SPI request toggles and their address and data registers directly, because spi_sclk runs only inside frames. They load only at bits 2, 8 and 24 of a frame that the frame reset has let run, and after a release of rst_n inside a frame the frame logic stays in reset until spi_cs_n has risen and fallen again, so the release never meets a change at their inputs."
