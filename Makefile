@@ -367,6 +367,9 @@ ingress-latency-bad: $(LATENCY_BENCH)
 STEP_TIME_DIR ?= build/step_time
 STEP_TIME_BENCH := $(STEP_TIME_DIR)/obj/step_time
 STEP_TIME_CASES := full_list refill_full_lists workload rows_packed_late
+# The bench's main initial block compiles to one very large function, which took over an hour at the default
+# optimization. Split output and light optimization build it in minutes.
+BENCH_SPLIT := --output-split 20000 --output-split-cfuncs 2000 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0"
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
 .PHONY: step-time
@@ -375,7 +378,7 @@ $(STEP_TIME_BENCH): $(RTL_FILES) $(BENCH_FILES) tests/netlist/verilator_cells.v
 	yosys -q -p "read_liberty -ignore_miss_func $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; \
 	    write_verilog -noattr $(STEP_TIME_DIR)/cells.v" > $(STEP_TIME_DIR)/cells.log
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) -DFUNCTIONAL --timescale 1ns/1ps \
-	    --top-module windowpane_ra_tb --Mdir $(STEP_TIME_DIR)/obj -o step_time \
+	    --top-module windowpane_ra_tb --Mdir $(STEP_TIME_DIR)/obj -o step_time $(BENCH_SPLIT) \
 	    $(STEP_TIME_DIR)/cells.v tests/netlist/verilator_cells.v \
 	    $(foreach macro,1024x64 1024x32 512x64 256x32,$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(macro)_c2_bm_bist.v) \
 	    $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -390,6 +393,41 @@ step-time: $(STEP_TIME_BENCH)
 	    grep -q "^BENCH PASS" $$log || status=1; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "STEP TIME PASS"; else echo "STEP TIME FAIL"; fi; \
+	exit $$status
+
+# STATUS BYTE CROSSING
+# The step-time bench with tb/wp_sync_jitter.sv in place of rtl/wp_sync.sv, so that every synchronizer resolves
+# each change one edge early, on time or late, drawn per instance from the seed. tb/tb_status_history.sv records
+# the core's state as the status byte gives it, and status_coherent fails on a byte that the core never held
+# during its frame's first eight bits. make signoff runs it, and CI does not.
+STATUS_CROSSING_DIR ?= build/status_crossing
+STATUS_CROSSING_BENCH := $(STATUS_CROSSING_DIR)/obj/status_crossing
+STATUS_CROSSING_SEEDS := 1 2 3 4 5 6
+STATUS_CROSSING_RTL := $(filter-out %/wp_sync.sv,$(RTL_FILES)) tb/wp_sync_jitter.sv
+
+.PHONY: status-crossing
+$(STATUS_CROSSING_BENCH): $(RTL_FILES) $(BENCH_FILES) tb/wp_sync_jitter.sv tb/tb_status_history.sv \
+    tests/netlist/verilator_cells.v
+	mkdir -p $(STATUS_CROSSING_DIR)
+	yosys -q -p "read_liberty -ignore_miss_func $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; \
+	    write_verilog -noattr $(STATUS_CROSSING_DIR)/cells.v" > $(STATUS_CROSSING_DIR)/cells.log
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) -DFUNCTIONAL --timescale 1ns/1ps \
+	    --top-module windowpane_ra_tb --Mdir $(STATUS_CROSSING_DIR)/obj -o status_crossing $(BENCH_SPLIT) \
+	    $(STATUS_CROSSING_DIR)/cells.v tests/netlist/verilator_cells.v \
+	    $(foreach macro,1024x64 1024x32 512x64 256x32,$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(macro)_c2_bm_bist.v) \
+	    $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	    $(STATUS_CROSSING_RTL) $(BENCH_FILES) tb/tb_status_history.sv > $(STATUS_CROSSING_DIR)/build.log 2>&1
+
+status-crossing: $(STATUS_CROSSING_BENCH)
+	status=0; \
+	for seed in $(STATUS_CROSSING_SEEDS); do \
+	    log=$(STATUS_CROSSING_DIR)/seed_$$seed.log; \
+	    $(STATUS_CROSSING_BENCH) +test=status_coherent +seed=$$seed +verilator+seed+$$seed +quiet > $$log 2>&1 || true; \
+	    if ! grep "^status bytes" $$log; then echo "seed $$seed: no result, see $$log"; status=1; fi; \
+	    grep -m 3 "ERROR" $$log || true; \
+	    grep -q "^BENCH PASS" $$log || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "STATUS CROSSING PASS"; else echo "STATUS CROSSING FAIL"; fi; \
 	exit $$status
 
 # NETLIST SIMULATION AND IR DROP

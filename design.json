@@ -80,11 +80,11 @@
     "plusargs": [
       "+test=workload",
       "+test=steps",
-      "+test=full_list",
+      "+test=full_list,rebuild_bound",
       "+test=records",
       "+test=reset_chip",
       "+test=reset_soft",
-      "+test=reset_spi",
+      "+test=reset_spi,reset_in_frame",
       "+test=test_modes",
       "+test=spi",
       "+test=bist_pass",

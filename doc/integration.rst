@@ -54,7 +54,9 @@ Bring-up and reset
 2. Start ``fr_clk``. Hold ``rst_n`` low for at least two ``fr_clk`` cycles with the clock running, then raise
    it. The release reaches the core through a synchronizer, so ``rst_n`` may rise at any time.
 3. The core runs its clear pass of 1,024 cycles, and ``fr_ready`` starts to toggle when it ends. The SPI frame
-   logic leaves reset at the first fall of ``spi_cs_n`` with ``spi_sclk`` low.
+   logic leaves reset at the first fall of ``spi_cs_n`` with ``spi_sclk`` low. A test head that pulses ``rst_n``
+   inside a frame, on a time-out for example, loses the rest of that frame. The next frame is taken after the
+   gap that the interface specification gives in section Colliding requests.
 4. Read ``ID`` over SPI (``0x5752``) and poll the status byte until its ready bit is high.
 5. To run BIST, write 1 to ``CONTROL.bist_start``, poll ``STATUS`` until BIST running falls, and read
    ``BIST_RESULT``. A clear pass follows every run.

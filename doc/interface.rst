@@ -151,7 +151,7 @@ low and ends when ``spi_cs_n`` rises.
 
 A write takes effect when its 24th bit has been sampled. A frame that ends before its 24th bit writes nothing.
 Bits after the 24th of a write frame and after the 32nd of a read frame are ignored, and ``spi_miso`` is low
-for them. For a read, the chip drives the bit that the master samples at rising edge *k* from rising edge
+for them. ``spi_miso`` is low in bits 1 to 8 of a read frame. For a read, the chip drives the bit that the master samples at rising edge *k* from rising edge
 *k*-1.
 
 .. list-table:: Status byte
@@ -170,6 +170,9 @@ for them. For a read, the chip drives the bit that the master samples at rising 
    * - 3:0
      - ``1010``
 
+The status byte shows the state that the core held in one cycle between the second and the eighth rising edge
+of the frame. Its four bits are taken together, so a byte never mixes the states before and after a change.
+
 The read data is the register's value a few cycles after bit 8. While the core domain is in reset the data is
 zero.
 
@@ -177,7 +180,8 @@ Registers
 ---------
 
 Addresses are 7 bits and registers are 16 bits. Unlisted addresses read as zero and ignore writes. Counters
-saturate at 65,535 and are cleared when a region start is accepted.
+saturate at 65,535 and are cleared when a region start is accepted. After a chip reset or a soft reset every
+register reads zero, but ID and STATUS. A BIST run changes no register but STATUS and BIST_RESULT.
 
 .. list-table::
    :header-rows: 1
@@ -193,23 +197,23 @@ saturate at 65,535 and are cleared when a region start is accepted.
    * - 0x01
      - ``STATUS``
      - read
-     - [0] idle, [1] region open, [2] analysis running, [3] clearing, [4] BIST running, [5] verdict valid, [7:6] last verdict code, [15:8] zero
+     - [0] idle, [1] region open, [2] analysis running, [3] clearing, [4] BIST running, [5] verdict valid, cleared when a region start is accepted, [7:6] last verdict code, kept until the next verdict or a reset, [15:8] zero. At a verdict, [5] and [7:6] change one cycle after [2] falls and [3] rises
    * - 0x02
      - ``CONTROL``
      - write
-     - [0] ``soft_reset``: writing 1 resets the core domain; [1] ``bist_start``: writing 1 starts a BIST run if the chip is idle; reads zero
+     - [0] ``soft_reset``: writing 1 resets the core domain; [1] ``bist_start``: writing 1 starts a BIST run if the chip is idle; reads zero. Written together, soft_reset acts and bist_start is ignored
    * - 0x03
      - ``BIST_FAULT``
      - read, write
-     - [3:0] macro number, [4] enable fault injection
+     - [3:0] macro number, [4] enable fault injection, [15:5] read zero
    * - 0x04
      - ``BIST_RESULT``
      - read
-     - [9:0] fail flag per macro of the last run, [15] a run has ended since the last reset
+     - [9:0] fail flag per macro of the last run, [15] a run has ended since the last reset. During a run, [9:0] hold the fails found so far in it, and [15] keeps its value until the run ends
    * - 0x05
      - ``VERDICT``
      - read
-     - the last verdict word, as sent on the result port
+     - the last verdict word, as sent on the result port, kept until the next verdict or a reset
    * - 0x06
      - ``SPARES``
      - read
@@ -233,15 +237,15 @@ saturate at 65,535 and are cleared when a region start is accepted.
    * - 0x0B
      - ``STEPS``
      - read
-     - allocation steps in the region
+     - step-end words sent in the region
    * - 0x0C
      - ``LAST_STEP``
      - read
-     - cycles of the last step
+     - the cycle field of the last step-end word
    * - 0x0D
      - ``MAX_STEP``
      - read
-     - the largest step of the region that was neither contended nor preceded by a list rebuild
+     - the largest cycle field of the region's step-end words with neither bit 13 nor bit 11 set
    * - 0x0E
      - ``SCRATCH``
      - read, write
@@ -253,7 +257,7 @@ saturate at 65,535 and are cleared when a region start is accepted.
 
 A whole step runs from the cycle after the previous step-end word, or from the first pick of the region for its
 first step, to the cycle of its own step-end word, both included. A list rebuild after which no spare is
-committed ends at the verdict word, and that span counts as a step. ``WHOLE_STEP`` takes a new value in the
+committed ends at the verdict word, and that span counts as a step for ``WHOLE_STEP``. ``WHOLE_STEP`` takes a new value in the
 cycle of the word that ends a step longer than the value held, so it is at least the step cycles of every
 step-end word of the region, and equal to that field for the longest step when no step of the region had a
 rebuild or a field at 2,047.
@@ -283,6 +287,14 @@ Colliding requests
      - bad record: dropped and counted
    * - SPI read during chip reset
      - the SPI frame logic is held in reset; ``spi_miso`` stays low
+   * - chip reset inside an SPI frame, with ``spi_cs_n`` low until after ``rst_n`` rises
+     - the rest of the frame is ignored: nothing is written, no read reaches the core, and ``spi_miso`` stays low until ``spi_cs_n`` has risen and fallen again
+   * - SPI frame after a chip reset inside the frame before it
+     - taken if ``spi_cs_n`` was high for at least 20 ns between the two frames with ``fr_clk`` running; after a shorter gap the whole frame may be ignored as well, but it is not taken from a bit in its middle
+   * - SPI frame that starts as ``rst_n`` rises, with ``spi_cs_n`` high during the reset
+     - taken whole; the status byte has ready low
+   * - status byte read while the core changes state (region end, verdict, end of BIST)
+     - the byte shows the state before or after the change, never a mix of the two
    * - SPI read during soft reset or clear
      - the status byte has ready low; during soft reset the data is zero, during clear it is the register value
    * - SPI write during soft reset

@@ -532,8 +532,8 @@ table-overflow region gives only the verdict word.
 Step time
 ~~~~~~~~~
 
-A step starts in the cycle after the previous step-end word, or after the list build for the first step, and
-ends in the cycle of its own step-end word. A rebuild made by the step's pick is part of the step, and bit 11 of
+A step starts in the cycle after the previous step-end word, or in the cycle of its first pick for the first
+step, and ends in the cycle of its own step-end word. A rebuild made by the step's pick is part of the step, and bit 11 of
 the step-end word marks it. The step cycles field counts the step's cycles less those of the rebuild, so that it
 gives the work of the step itself. A step with a rebuild takes longer than the statement of work's 1,100 cycles,
 as derived at the end of this section, and that target is not met for it.
@@ -617,22 +617,37 @@ than 256 rows or more than 256 columns had a multi-fail count of 1 or more at th
 when the pick finds no candidate left in the lists, or finds a line that is not must-repair whose kind is used
 up. The rebuild takes:
 
-- the first pass, 3 cycles for each of the 1,024 row counter words and one more for each listed row after the
-  first of its word, 3,072 to 3,264 cycles (the 448 column words run alongside and take less), and one more
-  when its last word pushes a line, because the pushes are registered;
-- the threshold reads, 6 cycles, the second pass, 3,072 to 3,136 cycles (section Candidate lists), and one
-  cycle in which the result of its last tag write is registered;
+- the first pass, 3,074 cycles from the build's start state to its last word when no word pushes two rows (3 for
+  each of the 1,024 row counter words and 2 to start), one more for each row pushed after the first of its word,
+  and one more when its last word pushes or drops a line (two when it does both), because the pushes are
+  registered;
+- the threshold reads, 6 cycles;
+- the second pass to the end of the build, 3,076 to 3,140 cycles, which is 4 more than the pass of the section
+  Candidate lists: one to load the first word, and three after the last tag write, in which its result is
+  registered, the pass ends and the build ends;
 - the passes that set the maxima, 283 cycles, as after the drain of a row step.
 
-With the repeated pick and the step that follows, such a step takes at most about 7,800 cycles, seven times the
-limit. ``make step-time``, which measures each uncontended step in full, read 6,291 to 6,759 cycles for the three
-steps with a rebuild in its cases (``full_list``, ``refill_full_lists`` and ``workload``, run 28), and the bench
-runs ``full_list``, ``workload`` and ``review`` give a ``step_cycles`` of 6,300, 6,291 and 6,759 (run 30). The miss is open. Besides the ranking of the first
-version, two more ways were judged in the reference model (run 25): lists that hold the best lines with an exact
-histogram of the unlisted counts, which removes the rebuilds for a used-up kind but still needs the full rebuild
-when an unlisted line could rank first, and a rebuild made ahead in the counters' free cycles, which needs a second
-pair of list macros and a second list tag in the counter words, and even then finds too few free cycles when the
-lists run out at the third step. Neither brings every step within the limit.
+The first pass pushes only lines that the list can take, and a line that the list would drop costs no cycle. A
+word with such a line sends the list fill one push that a full list does not write, so that the list is still
+marked incomplete. The build keeps its own count of each list for this, since the fill's counts trail its pushes.
+At most 256 rows are pushed until the list is full, and after that only must-repair rows, each of which
+displaces an other row, so at most 512 rows are pushed. A word pushes at most four, so at least 128 words
+push, and a last word that both pushes and drops pushes at most three. The first pass therefore takes 3,074 to
+3,074 + 512 - 128 + 1 = 3,459 cycles. The 448 column words run alongside at 3 cycles each, and 512 pushes over
+words of five lanes add at most 512 - 103 = 409, so the column side ends within 1,346 + 409 + 2 = 1,757 cycles,
+well before the row side.
+
+A rebuild takes at most 3,459 + 6 + 3,140 + 283 = 6,888 cycles. With the repeated pick (1 cycle) and the step
+that follows (1,089 cycles), such a step takes at most 7,978 cycles, more than seven times the limit. ``make
+step-time``, which measures each uncontended step in full, read 6,291 to 6,759 cycles for the three steps with a
+rebuild in its cases (``full_list``, ``refill_full_lists`` and ``workload``, run 34), and the bench runs
+``full_list``, ``workload`` and ``review`` give a ``step_cycles`` of 6,300, 6,291 and 6,759 (run 34).
+The miss is open. Besides the ranking of the first version, two more ways were judged in the reference model
+(run 25): lists that hold the best lines with an exact histogram of the unlisted counts, which removes the
+rebuilds for a used-up kind but still needs the full rebuild when an unlisted line could rank first, and a
+rebuild made ahead in the counters' free cycles, which needs a second pair of list macros and a second list tag
+in the counter words, and even then finds too few free cycles when the lists run out at the third step. Neither
+brings every step within the limit.
 
 Resets
 ------
@@ -653,18 +668,29 @@ Resets
      - the core domain, for four cycles, except the detector of SPI write requests
      - clear pass, then idle
    * - SPI frame reset
-     - ``rst_n`` low or ``spi_cs_n`` high
+     - ``spi_cs_n`` high, or a chip reset while ``spi_cs_n`` is low
      - the SPI bit counter and shift register only
      - released when ``spi_cs_n`` falls with ``spi_sclk`` low
 
-The SPI write request toggle, its address and data registers, and the core-side detector of that toggle are
-reset by ``rst_n`` alone. Raising ``spi_cs_n`` right after the last bit of a write therefore cannot lose the
-write, and a soft reset cannot replay an old one. A synchronizer on ``spi_sclk`` would release the frame logic
-two bits into the first frame, because that clock runs only inside frames, so the frame logic uses no
-synchronizer.
+The SPI request toggles (write, read and status), the address and data registers, and the core-side detectors
+of the toggles are reset by ``rst_n`` alone. Raising ``spi_cs_n`` right after the last bit of a write therefore
+cannot lose the write, and a soft reset cannot replay an old one. A synchronizer on ``spi_sclk`` would release
+the frame logic two bits into the first frame, because that clock runs only inside frames, so the frame logic
+uses no synchronizer.
+
+Only a fall of ``spi_cs_n`` releases the frame reset. The release is enabled by a core-domain flip-flop
+(``frame_armed``), which a chip reset clears while ``spi_cs_n`` is low and which is set again at the first
+``fr_clk`` edge that sees ``spi_cs_n`` high. When ``rst_n`` falls inside a frame, the frame logic stays in reset
+for the rest of that frame, even after ``rst_n`` rises, so no bit of it is taken as the start of a new frame.
+When ``spi_cs_n`` is high during a chip reset, ``frame_armed`` stays set, and a frame that starts as ``rst_n``
+rises is taken whole. ``frame_armed`` samples ``spi_cs_n`` without a synchronizer. A late or metastable value
+can only meet a fall of ``spi_cs_n``, while ``spi_sclk`` is low and every frame flip-flop holds its reset value.
 
 While the core domain is in reset or clearing, ``fr_ready`` is low, the result port is idle, and an SPI read
 returns a status byte with the ready bit low.
+
+After a chip reset or a soft reset every register reads zero, but ID and STATUS. A BIST run changes no register
+but STATUS and BIST_RESULT.
 
 Test modes
 ----------
@@ -1111,6 +1137,14 @@ delay on the input data.
 The recount compares four entries a cycle with 16 row spares and, for each of two positions, 16 column spares:
 192 comparators of 12 bits in two pipeline stages, in a slice at each bank.
 
+The SPI status byte crosses to the SPI domain as one snapshot a frame. The frame logic toggles a status request
+at the second rising edge of ``spi_sclk``, and the register file loads all four bits into its holding register
+(``spi_status``) at most four core cycles later: up to two until the first synchronizer stage takes the toggle,
+one for the second stage and one for the load. The shift register takes the holding register at the eighth
+rising edge, six ``spi_sclk`` periods (240 ns at 25 MHz) after the toggle, against at most 40 ns and the 10 ns
+bound on paths from the core to the SPI domain. The holding register changes again only at the next frame's
+toggle, so every byte shows the state of one core cycle between bits 2 and 8.
+
 Step budget and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1204,16 +1238,16 @@ below its saturation at 2,047. The first step of a region never has a rebuild, b
 in any list that holds 256 lines with all spares left, and the pins do not show where it starts, so its length is
 the cycle field too. For a step with a rebuild the register is the only place where the whole length is given.
 
-The width follows from the longest steps. An uncontended step takes at most about 7,800 cycles (section Step
-time), and every rebuild reads the 1,024 row counter words in two passes of at least 3,072 cycles each, so every
-step with a rebuild sets bit 12 (6,759 cycles in the bench run ``review``, 6,178 for a rebuild that ends in the
-verdict). A contended step can pass 8,191 cycles and then reads 8,191. A column spare over a
-column with 4,096 multi-fail codewords, which the table holds because the 4,096 codewords of one codeword index
-fill every set exactly four times, sends 4,096 row updates and 4,096 column updates to the two counter pairs, each
-of which makes one read-modify-write every two cycles, so its step takes about 8,500 cycles. With 13 bits every
-bit and the saturation are reached by some region. A wider count would reach at most about 15,200 cycles, a step
-with that recount and a rebuild, and leave its top bit and its saturation unreachable. The test head reads 8,191
-as 8,191 cycles or more.
+The width follows from the longest steps. An uncontended step takes at most 7,978 cycles (section Step time), so
+it stays 213 cycles below the saturation. Every rebuild reads the 1,024 row counter words in two passes of at
+least 3,072 cycles each, so every step with a rebuild sets bit 12 (6,759 cycles in the bench run ``review``,
+6,178 for a rebuild that ends in the verdict, run 34). A contended step can pass 8,191 cycles and then
+reads 8,191. A column spare over a column with 4,096 multi-fail codewords, which the table holds because the
+4,096 codewords of one codeword index fill every set exactly four times, sends 4,096 row updates and 4,096
+column updates to the two counter pairs, each of which makes one read-modify-write every two cycles, so its
+step takes about 8,500 cycles. With 13 bits every bit and the saturation are reached by some region. A wider
+count would reach at most about 15,400 cycles, a step with that recount and a rebuild, and leave its top bit and
+its saturation unreachable. The test head reads 8,191 as 8,191 cycles or more.
 
 Implementation
 ~~~~~~~~~~~~~~

@@ -68,6 +68,16 @@ package tb_pkg;
     set_phase(PH_LIMBO);
   endfunction
 
+  // STATUS HISTORY
+  // The core's four status bits {ready, region open, analysis, BIST} at every cycle, and the cycle of each
+  // bit's last rise and fall. Only the recorder of tb_status_history.sv writes them, since it reaches inside
+  // the design.
+  localparam int STATUS_HISTORY = 4096;
+  logic [3:0] status_history[STATUS_HISTORY];
+  longint status_recorded = -1;
+  longint status_rose[4] = '{default: -1};
+  longint status_fell[4] = '{default: -1};
+
   // RESULT WORDS
   function automatic string word_text(logic [15:0] word);
     case (word[15:14])

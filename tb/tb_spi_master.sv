@@ -7,13 +7,17 @@ module tb_spi_master (
 
   import tb_pkg::*;
 
-  localparam real HALF_NS = 20.0;  // 25 MHz
+  real half_ns = 20.0;  // 25 MHz unless a test slows it
 
   // FRAME STATE
   bit busy = 0;
   bit check_status = 1;        // status byte [3:0] must read 1010
   logic [7:0] status = '0;
   longint edge24_cycle = 0;
+  longint start_cycle = 0;     // spi_cs_n fell
+  longint edge8_cycle = 0;     // the status byte's window closes
+  int edges = 0;               // rising edges of this frame
+  event rose;
   int reads = 0;
   int writes = 0;
 
@@ -33,21 +37,27 @@ module tb_spi_master (
     bit is_read;
 
     while (busy)
-      #(HALF_NS);
+      #(half_ns);
     busy = 1;
     in_bits = '0;
     spi_sclk = 0;
     spi_cs_n = 0;
+    start_cycle = cycle;
+    edges = 0;
     is_read = !out_bits[length-1];
 
     for (int bit_number = 1; bit_number <= length; bit_number++) begin
       spi_mosi = out_bits[length-bit_number];
-      #(HALF_NS);
+      #(half_ns);
       sample = spi_miso;
       in_bits[length-bit_number] = sample;
       if (sample && bit_number > 1 && !(is_read && bit_number <= 32))
         fail($sformatf("spi_miso high at bit %0d of a %s frame", bit_number, is_read ? "read" : "write"));
       spi_sclk = 1;
+      edges = bit_number;
+      -> rose;
+      if (bit_number == 8)
+        edge8_cycle = cycle;
       if (bit_number == 24) begin
         edge24_cycle = cycle;
         case (hook)
@@ -59,17 +69,17 @@ module tb_spi_master (
       if (rise_early && bit_number == length) begin
         #(2.0);
         spi_cs_n = 1;
-        #(HALF_NS - 2.0);
+        #(half_ns - 2.0);
       end else begin
-        #(HALF_NS);
+        #(half_ns);
       end
       spi_sclk = 0;
     end
 
-    #(HALF_NS);
+    #(half_ns);
     spi_cs_n = 1;
     spi_mosi = 0;
-    #(HALF_NS);
+    #(half_ns);
     busy = 0;
   endtask
 

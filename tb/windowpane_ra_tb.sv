@@ -177,10 +177,11 @@ module windowpane_ra_tb;
   assert property (scan_low_outside_test) else fail($sformatf("scan_out %b outside test mode", scan_out));
 
   // WATCHDOG
-  longint watchdog_cycles = 400000;
+  longint watchdog_cycles = 400000;   // from the start of each test
+  longint test_start = 0;
 
   always @(posedge tb_clk)
-    if (cycle > watchdog_cycles) begin
+    if (cycle - test_start > watchdog_cycles) begin
       $display("[%0t] cycle %0d ERROR watchdog: the run did not end", $time, cycle);
       $display("BENCH FAIL: watchdog");
       $finish;
@@ -191,6 +192,7 @@ module windowpane_ra_tb;
   localparam int MAX_WORDS = 2048;
   localparam logic [31:0] EMPTY = 32'hDEAD_BEEF;
   localparam logic [31:0] REGION_START = 32'h4000_0000;
+  localparam logic [31:0] REGION_END = 32'h8000_0000;
 
   logic [31:0] records[0:MAX_RECORDS];
   logic [31:0] expected[0:MAX_WORDS];
@@ -1496,10 +1498,398 @@ module windowpane_ra_tb;
       end
   endtask
 
+  // CHIP RESET INSIDE A FRAME
+  // rst_n pulses low just after one of the first four rising edges of a write frame to SCRATCH, with spi_cs_n low and
+  // spi_sclk running through it. From the first rising edge after the release the frame carries a whole write of
+  // SCRATCH again, or a read of ID, and runs on to 64 bits. The frame logic must stay in reset until spi_cs_n has
+  // risen and fallen again, so nothing is written and spi_miso stays low.
+  localparam logic [7:0] SCRATCH_WRITE = {1'b1, REG_SCRATCH};
+  localparam logic [7:0] ID_READ = {1'b0, REG_ID};
+
+  task automatic reset_in_frame(input int bit_number, input real half_ns, input real low_ns, input bit read_header,
+                                input logic [15:0] data);
+    logic [63:0] out_bits;
+    logic [63:0] in_bits;
+    logic [63:0] tail;
+    logic [15:0] id;
+    real release_ns;
+    int resume;
+    string header;
+
+    // The release is timed from the first rising edge, and rising edges follow every 2 * half_ns.
+    release_ns = 2.0 * half_ns * (bit_number - 1) + 1.0 + low_ns;
+    resume = bit_number + 1;
+    while (2.0 * half_ns * (resume - 1) <= release_ns)
+      resume++;
+    tail = {read_header ? ID_READ : SCRATCH_WRITE, data, ~data, data ^ 16'h0FF0, 8'h5A};
+    out_bits = ({SCRATCH_WRITE, 16'hC3C3, 40'h0} & ~(64'hFFFF_FFFF_FFFF_FFFF >> (resume - 1))) | (tail >> (resume - 1));
+
+    header = read_header ? "ID read" : "SCRATCH write";
+    note($sformatf("chip reset of %0.1f ns after rising edge %0d of a frame at %0.1f MHz, %s header again from bit %0d",
+                   low_ns, bit_number, 500.0 / half_ns, header, resume));
+    u_spi.half_ns = half_ns;
+    fork
+      u_spi.frame(64, out_bits, 0, 0, in_bits);
+      begin
+        do
+          @(u_spi.rose);
+        while (u_spi.edges < bit_number);
+        #(1.0);
+        rst_n = 0;
+        set_phase(PH_RESET);
+        #(low_ns);
+        rst_n = 1;
+        start_clear(cycle);
+      end
+    join
+    u_spi.half_ns = 20.0;
+    if (in_bits != 64'h0)
+      fail($sformatf("spi_miso gave %016h in a frame cut by a chip reset after bit %0d", in_bits, bit_number));
+
+    // The first frame after 100 ns with spi_cs_n high falls in the clear pass.
+    #(100.0);
+    u_spi.read(REG_ID, id);
+    expect_status(8'h0A, 8'hFF, "in the clear after a chip reset inside a frame");
+    if (id != ID_VALUE)
+      fail($sformatf("ID reads %04h in the first frame after a chip reset inside a frame", id));
+
+    wait_idle();
+    expect_register(REG_SCRATCH, 16'h0000, 16'hFFFF,
+                    $sformatf("after a chip reset at bit %0d of a frame that went on", bit_number));
+    expect_status(8'h8A, 8'hFF, "in idle after a chip reset inside a frame");
+    u_spi.write(REG_SCRATCH, data ^ 16'hFFFF);
+    expect_register(REG_SCRATCH, data ^ 16'hFFFF, 16'hFFFF, "written after a chip reset inside a frame");
+  endtask
+
+  // Every reset bit, pulse width and header, with spi_sclk at 25, 20, 15.6 and 12.5 MHz in turn.
+  task automatic test_reset_in_frame();
+    real half_periods[4] = '{20.0, 25.0, 32.0, 40.0};
+    real lows[3] = '{25.0, 30.0, 35.0};
+    int round;
+    watchdog_cycles = 200000;
+    start_up();
+    round = 0;
+    for (int bit_number = 1; bit_number <= 4; bit_number++)
+      for (int width = 0; width < 3; width++)
+        for (int read_header = 0; read_header < 2; read_header++) begin
+          reset_in_frame(bit_number, half_periods[round % 4], lows[width], read_header, 16'hA5E0 + 16'(round));
+          round++;
+        end
+  endtask
+
+  // LIST REBUILD IN A STEP
+  // Sixteen heavy rows, the h-th with two-bit codewords at bits 2h and 2h + 1 of codeword indexes 0 to 7, take
+  // the spare rows in steps 1 to 16. The light rows, one two-bit codeword each on index 8 + (l mod 8) with no
+  // two on the same pair of columns, are too many for the row list. Step 17 then picks a light row, whose kind is
+  // used up and which is not must-repair, so both lists are rebuilt first. The rebuild and the whole step are
+  // held to the specification's bounds for a step with a rebuild.
+  localparam int HEAVY_FIRST = 32;
+  localparam int HEAVY_ROWS = 16;
+  localparam longint REBUILD_LIMIT = 3459 + 6 + 3140 + 283;
+  localparam longint REBUILT_STEP_LIMIT = REBUILD_LIMIT + 1 + COLUMN_STEP_CYCLES;
+
+  function automatic logic [31:0] fail_record(input int row, input int codeword, input int bit_position);
+    return {2'b00, 12'(row), 4'(codeword), 8'(bit_position), 6'd0};
+  endfunction
+
+  function automatic void make_rebuild_region(input int light_rows, input int light_first);
+    int count;
+    int pair;
+    int low_bit;
+    count = 0;
+    count++;
+    records[count] = REGION_START;
+    for (int h = 0; h < HEAVY_ROWS; h++)
+      for (int codeword = 0; codeword < 8; codeword++)
+        for (int k = 0; k < 2; k++) begin
+          count++;
+          records[count] = fail_record(HEAVY_FIRST + h, codeword, 2 * h + k);
+        end
+    for (int l = 0; l < light_rows; l++) begin
+      pair = l / 8;
+      low_bit = pair % 136;
+      for (int k = 0; k < 2; k++) begin
+        count++;
+        records[count] = fail_record(light_first + l, 8 + l % 8, k == 0 ? low_bit : (low_bit + 1 + pair / 136) % 136);
+      end
+    end
+    count++;
+    records[count] = REGION_END;
+    record_count = count;
+  endfunction
+
+  task automatic run_rebuild_region(input int light_rows, input int light_first);
+    int first;
+    logic [15:0] word;
+    logic [15:0] whole_register;
+    bit [HEAVY_ROWS-1:0] spared;
+    longint whole;
+    longint rebuild;
+
+    make_rebuild_region(light_rows, light_first);
+    note($sformatf("rebuild region: %0d heavy rows from row %0d, %0d light rows from row %0d, %0d records", HEAVY_ROWS,
+                   HEAVY_FIRST, light_rows, light_first, record_count));
+    first = u_monitor.count;
+    u_driver.clear_log();
+    send_records(1, record_count, FULL);
+    wait_count(first + 2 * HEAVY_ROWS + 2, 80000);
+    if (u_monitor.count < first + 2 * HEAVY_ROWS + 2)
+      return;
+
+    // steps 1 to 16
+    spared = '0;
+    for (int step = 0; step < HEAVY_ROWS; step++) begin
+      word = u_monitor.words[first + 2 * step];
+      if (word[15:12] != 4'b0000 || word[11:0] < HEAVY_FIRST || word[11:0] >= HEAVY_FIRST + HEAVY_ROWS
+          || spared[word[11:0] - HEAVY_FIRST])
+        fail($sformatf("rebuild region step %0d: %s, where a spare row of a heavy row not yet spared is due", step + 1,
+                       word_text(word)));
+      else
+        spared[word[11:0] - HEAVY_FIRST] = 1;
+      word = u_monitor.words[first + 2 * step + 1];
+      if (word[15:14] != 2'b10 || word[13] || word[11])
+        fail($sformatf("rebuild region step %0d: %s, where an uncontended step end without a rebuild is due", step + 1,
+                       word_text(word)));
+    end
+
+    // step 17
+    word = u_monitor.words[first + 2 * HEAVY_ROWS + 1];
+    if (word[15:14] != 2'b10 || !word[11]) begin
+      fail($sformatf("rebuild region step 17: %s, where a step end after a rebuild is due", word_text(word)));
+      return;
+    end
+    if (word[13])
+      fail("rebuild region step 17: contended, so its length does not measure the rebuild");
+    whole = u_monitor.stamps[first + 2 * HEAVY_ROWS + 1] - u_monitor.stamps[first + 2 * HEAVY_ROWS - 1];
+    rebuild = whole - word[10:0];
+    $display("rebuild region with %0d light rows: step 17 takes %0d cycles whole, %0d in its cycle field, rebuild %0d",
+             light_rows, whole, word[10:0], rebuild);
+    if (rebuild > REBUILD_LIMIT)
+      fail($sformatf("rebuild region with %0d light rows: rebuild of %0d cycles, over the %0d of the specification",
+                     light_rows, rebuild, REBUILD_LIMIT));
+    if (whole > REBUILT_STEP_LIMIT)
+      fail($sformatf("rebuild region with %0d light rows: step 17 takes %0d cycles, over the %0d of a step with a rebuild",
+                     light_rows, whole, REBUILT_STEP_LIMIT));
+
+    // Step 18 takes a thousand cycles or more, so this read sees step 17 as the longest step.
+    u_spi.read(REG_WHOLE_STEP, whole_register);
+    if (u_monitor.count > first + 2 * HEAVY_ROWS + 3)
+      note("rebuild region: step 18 ended before WHOLE_STEP was read, so the register is not checked");
+    else if (longint'(whole_register) != saturate_whole(whole))
+      fail($sformatf("rebuild region: WHOLE_STEP reads %0d after a step of %0d cycles", whole_register, whole));
+
+    // The rest of the analysis adds nothing here, so a chip reset ends it.
+    chip_reset(8);
+    wait_idle();
+  endtask
+
+  task automatic test_rebuild_bound();
+    watchdog_cycles = 300000;
+    start_up();
+    run_rebuild_region(1875, 1400);
+    run_rebuild_region(600, 1400);
+    run_rebuild_region(2488, 1400);
+  endtask
+
+  // STATUS BYTE
+  // The status byte is polled in 16-bit read frames, back to back, through a region and a BIST run in each round,
+  // with spi_sclk at 24.2 MHz. Every byte must equal the core's four status bits at some cycle of its frame's bits
+  // 1 to 8, one cycle of slack on each side, as the recorder of tb_status_history.sv saw them. The changes of two
+  // bits at once (region end, verdict, BIST end) are aimed at a new point of the first eight bits in every round,
+  // from the latencies that the first round measured. Run it with the synchronizer model of wp_sync_jitter.sv,
+  // because RTL synchronizers all resolve alike.
+  localparam int STATUS_ROUNDS = 10;
+  localparam real STATUS_HALF_NS = 20.65;
+  localparam int OPEN_BIT = 2;
+  localparam int ANALYSIS_BIT = 1;
+  localparam int BIST_BIT = 0;
+
+  int status_polls = 0;
+  int window_falls[3];   // frames whose window held a fall of region open, analysis, BIST
+  string change_names[3] = '{"region end", "verdict", "BIST end"};
+  real aim_shift[3];
+
+  function automatic logic [3:0] status_at(input longint at);
+    return status_history[at % STATUS_HISTORY];
+  endfunction
+
+  function automatic void check_status_window(input logic [7:0] status, input longint from, input longint to);
+    string path;
+    bit held;
+    logic [3:0] earlier;
+    logic [3:0] later;
+    if (status_recorded < to + 1 || status_recorded - STATUS_HISTORY > from - 2) begin
+      fail($sformatf("no status history for cycles %0d to %0d; the bench needs tb_status_history.sv", from, to));
+      return;
+    end
+    if (status[3:0] != 4'b1010)
+      fail($sformatf("status byte %02h lacks the 1010 pattern", status));
+    held = 0;
+    path = "";
+    for (longint c = from - 1; c <= to + 1; c++) begin
+      if (status_at(c) == status[7:4])
+        held = 1;
+      if (c == from - 1 || status_at(c) != status_at(c - 1))
+        path = {path, path == "" ? "" : " then ", $sformatf("%04b", status_at(c))};
+    end
+    if (!held)
+      fail($sformatf("status byte %02h in a frame whose bits 1 to 8 span cycles %0d to %0d, where the core held %s",
+                     status, from, to, path));
+    for (int k = 0; k < 3; k++)
+      for (longint c = from; c <= to; c++) begin
+        earlier = status_at(c - 1);
+        later = status_at(c);
+        if (earlier[OPEN_BIT - k] && !later[OPEN_BIT - k]) begin
+          window_falls[k]++;
+          break;
+        end
+      end
+  endfunction
+
+  task automatic poll_status();
+    logic [63:0] in_bits;
+    u_spi.frame(16, {48'h0, 1'b0, REG_STATUS, 8'h00}, 0, 0, in_bits);
+    status_polls++;
+    check_status_window(in_bits[7:0], u_spi.start_cycle, u_spi.edge8_cycle);
+  endtask
+
+  // The frame's first eight bits span 15 half periods from the fall of spi_cs_n. Offsets run from a little before
+  // that to a little after, in even steps over the rounds with a random shift for each kind.
+  function automatic real aim_offset(input int round, input int kind);
+    real span;
+    span = 17.0 * u_spi.half_ns;
+    return -u_spi.half_ns + span * (real'(round - 1) + aim_shift[kind]) / real'(STATUS_ROUNDS - 1);
+  endfunction
+
+  function automatic realtime cycle_time(input longint at);
+    return $realtime + real'(at - cycle) * period_ns;
+  endfunction
+
+  // Polls back to back while a whole frame fits before the given time, then waits for it and polls.
+  task automatic poll_at(input realtime start);
+    while ($realtime + 36.0 * u_spi.half_ns < start)
+      poll_status();
+    if ($realtime < start)
+      #(start - $realtime);
+    poll_status();
+  endtask
+
+  task automatic poll_while_status(input int bit_index, input logic value, input longint budget);
+    longint limit;
+    logic [3:0] now;
+    limit = cycle + budget;
+    now = status_at(status_recorded);
+    while (now[bit_index] == value && cycle < limit) begin
+      poll_status();
+      now = status_at(status_recorded);
+    end
+    if (now[bit_index] == value)
+      fail($sformatf("status bit %0d stayed %b for %0d cycles", bit_index, value, budget));
+  endtask
+
+  task automatic poll_until_idle();
+    longint limit;
+    limit = cycle + 4000;
+    while (phase != PH_IDLE && cycle < limit)
+      poll_status();
+    if (phase != PH_IDLE)
+      fail($sformatf("chip not idle after the clear pass, still in %s", phase.name()));
+  endtask
+
+  // Offers the region end so that the bits change the given offset after the fall of spi_cs_n. A record is taken
+  // at the first rising edge after its offer, or one cycle later.
+  task automatic aimed_region_end(input longint latency, input real offset);
+    real lead;
+    lead = real'(latency) * period_ns + period_ns - offset;
+    fork
+      begin
+        if (lead > 0.0)
+          #(lead);
+        poll_status();
+      end
+      begin
+        if (lead < 0.0)
+          #(-lead);
+        send_records(2, 2, FULL);
+      end
+    join
+  endtask
+
+  task automatic status_round(input int round, inout longint end_latency, inout longint verdict_latency,
+                              inout longint bist_latency);
+    longint from;
+
+    // region start and end
+    poll_status();
+    fork
+      poll_status();
+      send_records(1, 1, FULL);
+    join
+    poll_status();
+    poll_status();
+    if (round == 0)
+      aimed_region_end(0, 0.0);
+    else
+      aimed_region_end(end_latency, aim_offset(round, 0));
+    from = u_driver.end_cycle;
+    poll_while_status(ANALYSIS_BIT, 1'b0, 200);
+    if (round == 0)
+      end_latency = status_rose[ANALYSIS_BIT] - from;
+
+    // verdict of the empty region, then its clear pass
+    if (round > 0)
+      poll_at(cycle_time(status_rose[ANALYSIS_BIT] + verdict_latency) - aim_offset(round, 1));
+    poll_while_status(ANALYSIS_BIT, 1'b1, 20000);
+    if (round == 0)
+      verdict_latency = status_fell[ANALYSIS_BIT] - status_rose[ANALYSIS_BIT];
+    poll_until_idle();
+
+    // BIST run, then its clear pass
+    u_spi.write(REG_CONTROL, 16'h0002, 2);
+    poll_while_status(BIST_BIT, 1'b0, 200);
+    if (round > 0)
+      poll_at(cycle_time(status_rose[BIST_BIT] + bist_latency) - aim_offset(round, 2));
+    poll_while_status(BIST_BIT, 1'b1, 20000);
+    if (round == 0)
+      bist_latency = status_fell[BIST_BIT] - status_rose[BIST_BIT];
+    start_clear(status_fell[BIST_BIT] - 4);
+    poll_until_idle();
+  endtask
+
+  task automatic test_status_coherent();
+    longint end_latency;
+    longint verdict_latency;
+    longint bist_latency;
+    watchdog_cycles = 400000;
+    start_up();
+    if (status_recorded < 0) begin
+      fail("no status history; the bench needs tb_status_history.sv");
+      return;
+    end
+    records[1] = REGION_START;
+    records[2] = REGION_END;
+    foreach (aim_shift[k])
+      aim_shift[k] = real'($urandom_range(0, 999)) / 1000.0;
+    u_spi.half_ns = STATUS_HALF_NS;
+    for (int round = 0; round < STATUS_ROUNDS; round++)
+      status_round(round, end_latency, verdict_latency, bist_latency);
+    u_spi.half_ns = 20.0;
+    $display("status bytes: %0d polls; frames with a region end, verdict, BIST end in bits 1 to 8: %0d, %0d, %0d",
+             status_polls, window_falls[0], window_falls[1], window_falls[2]);
+    $display("status latencies: region end %0d, verdict %0d, BIST end %0d cycles", end_latency, verdict_latency,
+             bist_latency);
+    foreach (window_falls[k])
+      if (window_falls[k] < STATUS_ROUNDS / 2)
+        fail($sformatf("only %0d frames had a %s inside bits 1 to 8", window_falls[k], change_names[k]));
+  endtask
+
   // MAIN
+  // +test names one test, or several separated by commas that run in turn, each from its own chip reset.
   string test;
+  string tests[$];
 
   initial begin
+    int name_start;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     if ($test$plusargs("quiet"))
@@ -1507,22 +1897,35 @@ module windowpane_ra_tb;
     if ($test$plusargs("trace"))
       trace = 1;
     $display("test %s, fr_clk period %0.2f ns", test, period_ns);
-    case (test)
-      "workload": test_workload();
-      "steps": test_steps();
-      "full_list": test_full_list();
-      "records": test_records();
-      "spi": test_spi();
-      "bist_pass": test_bist_pass();
-      "bist_fault": test_bist_fault();
-      "reset_chip": test_reset_chip();
-      "reset_soft": test_reset_soft();
-      "reset_spi": test_reset_spi();
-      "test_modes": test_test_modes();
-      "review": test_review();
-      "cases": test_cases();
-      default: fail($sformatf("unknown test %s", test));
-    endcase
+    name_start = 0;
+    for (int i = 0; i <= test.len(); i++)
+      if (i == test.len() || test[i] == ",") begin
+        if (i > name_start)
+          tests.push_back(test.substr(name_start, i - 1));
+        name_start = i + 1;
+      end
+    foreach (tests[t]) begin
+      test_start = cycle;
+      case (tests[t])
+        "workload": test_workload();
+        "steps": test_steps();
+        "full_list": test_full_list();
+        "records": test_records();
+        "spi": test_spi();
+        "bist_pass": test_bist_pass();
+        "bist_fault": test_bist_fault();
+        "reset_chip": test_reset_chip();
+        "reset_soft": test_reset_soft();
+        "reset_spi": test_reset_spi();
+        "test_modes": test_test_modes();
+        "review": test_review();
+        "cases": test_cases();
+        "reset_in_frame": test_reset_in_frame();
+        "rebuild_bound": test_rebuild_bound();
+        "status_coherent": test_status_coherent();
+        default: fail($sformatf("unknown test %s", tests[t]));
+      endcase
+    end
     -> run_end;
     print_step_figures();
     if (whole_steps)
