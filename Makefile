@@ -368,8 +368,8 @@ STEP_TIME_DIR ?= build/step_time
 STEP_TIME_BENCH := $(STEP_TIME_DIR)/obj/step_time
 STEP_TIME_CASES := full_list refill_full_lists workload rows_packed_late
 # The bench's main initial block compiles to one very large function, which took over an hour at the default
-# optimization. Split output and light optimization build it in minutes.
-BENCH_SPLIT := --output-split 20000 --output-split-cfuncs 2000 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0"
+# optimization. Split output without optimization builds it in minutes.
+BENCH_SPLIT := --output-split 20000 --output-split-cfuncs 2000 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0"
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
 .PHONY: step-time

@@ -246,12 +246,13 @@ specification stay open, the first two in signoff/pending with their causes:
    * - item
      - figure
    * - allocation step that includes a list rebuild
-     - up to 6,759 cycles (the step goal, runs 30 and 33), against 1,100
+     - at most 7,978 cycles by the specification's derivation (section Step time), against 1,100; the longest measured in run 34 is 6,759
    * - ranking width
      - one list entry a cycle, where the specification's sizing plans 32
    * - mutants caught by the design's own bench
      - 24 of 30, against the 26 of a release; the sign-off check, which also counts the extra bench, passes
 
 A list rebuild lengthens the analysis of a region with more than 256 rows or columns of multi-fail counts, which
-the test head must allow for in its time-out. The ranking width departs from the specification's sizing, while
-every step without a rebuild stays within 1,100 cycles. The mutant score is a measure of the testbench.
+the test head must allow for in its time-out: a step takes at most 363 cycles (row) or 1,089 cycles (column)
+without a rebuild and at most 7,978 cycles with one. The ranking width departs from the specification's sizing,
+while every step without a rebuild stays within 1,100 cycles. The mutant score is a measure of the testbench.

@@ -105,7 +105,8 @@ Fail-record port
 ----------------
 
 A record is transferred at a rising edge of ``fr_clk`` at which ``fr_valid`` and ``fr_ready`` are both high.
-``fr_ready`` is high in every second cycle while the chip takes records, and low otherwise. The test head
+``fr_ready`` is high in every second cycle while the chip takes records, and low otherwise, except for one slot
+after a ``bist_start`` that meets a region start (section Colliding requests). The test head
 keeps a record and ``fr_valid`` until it has been transferred. The record format is in the specification,
 section Ingress.
 
@@ -309,6 +310,8 @@ Colliding requests
      - the analysis stops without a verdict word, and the clear pass follows
    * - ``bist_start`` while a region is open or analysis runs
      - ignored
+   * - ``bist_start`` that reaches the core while a region start is in the ingress pipeline: the write's 24th bit sampled after ``fr_clk`` edge *T* - 4 and before edge *T* - 1, where edge *T* transfers the region start (one edge later when the write's synchronizer resolves late)
+     - the region opens, ``bist_start`` is ignored, and ``fr_ready`` skips one slot of the region, the slot at edge *T* + 2; no record is lost
    * - SPI write and read of the same register, in successive frames
      - the read returns the written value
    * - ``WHOLE_STEP`` read in the core cycle in which a step-end word is sent

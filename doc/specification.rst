@@ -32,18 +32,21 @@ The chip goes through the same sequence for every region.
 
 1. **Clear.** After a chip reset, a soft reset, a BIST run and every verdict, one pass of 1,024 cycles
    writes zeros to every word of all ten macros in parallel. The macros power up with random contents, so
-   ``fr_ready`` stays low until the pass ends.
+   ``fr_ready`` stays low until the pass ends. The first ``fr_ready`` slot is the ``fr_clk`` edge 1,029 or
+   1,030 cycles after the verdict word, and the 1,032nd edge after the rise of ``rst_n`` or the 1,037th edge
+   after the 24th bit of a soft-reset write (each one later when its synchronizer resolves late).
 2. **Idle.** ``fr_ready`` toggles. A region-start record opens the region and clears the region
    statistics and the spare registers.
 3. **Ingress.** Fail records update the codeword table, one record every two cycles at most.
 4. **Count sweep.** The region-end record closes the region. ``fr_ready`` falls and stays low until the
    next idle state. If a fail record was dropped because its set was full, the verdict is table overflow
-   and no analysis is done. Otherwise the four table banks are swept and the line counts are built.
+   and no analysis is done. Its verdict word comes 7 cycles after the region end's transfer. Otherwise the four table banks are swept and the line counts are built.
 5. **List build.** One pass over the counters fills the candidate lists, and a second pass puts the row list
    in sweep order and sets the first maxima.
 6. **Allocation steps.** Each step picks the best candidate, commits its spare, streams it on the result
    port, recounts the residuals of the whole table and updates the line counts.
-7. **Verdict.** A verdict word ends the region's output, and the clear pass follows.
+7. **Verdict.** A verdict word ends the region's output, and the clear pass follows. When no rebuild comes
+   between them, the verdict word comes 2 cycles after the last step-end word.
 
 Ingress
 -------
@@ -864,7 +867,9 @@ The controller broadcasts a 20-bit bus to the collars, registered once at each m
    * - [19:16]
      - macro number of the injected fault, 15 for none
 
-A run takes 10,261 cycles from the start to the done flag. Each ``wp_sram`` has a parameter ``NUMBER``, its macro
+A run takes 10,261 cycles from the start to the done flag (``BIST_RESULT[15]``). Counted from the 24th rising
+``spi_sclk`` edge of the ``bist_start`` write, the done flag is set at the 10,280th ``fr_clk`` edge (one later
+when the write's synchronizer resolves late), and ``STATUS[4]`` falls one cycle after it. Each ``wp_sram`` has a parameter ``NUMBER``, its macro
 number, which selects it for fault injection.
 
 ``BIST_FAULT`` injects a fault for testing the BIST: while its enable bit is set, the collar of the selected
