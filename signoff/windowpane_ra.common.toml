@@ -113,7 +113,7 @@ reason = "The chip reset is released into the core domain through its reset sync
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_core.u_spi.*", "u_core.spi_addr", "u_core.spi_write_data", "u_core.spi_read_toggle", "u_core.spi_write_toggle",
+to = ["u_core.spi_addr", "u_core.spi_write_data", "u_core.spi_read_toggle", "u_core.spi_write_toggle",
       "u_core.spi_status_toggle"]
 modes = ["func", "bist"]
 reason = "rst_n resets the SPI request toggles and their address and data registers directly, because spi_sclk runs only inside frames. They load only at bits 2, 8 and 24 of a frame that the frame reset has let run, and after a release of rst_n inside a frame the frame logic stays in reset until spi_cs_n has risen and fallen again, so the release never meets a change at their inputs."
