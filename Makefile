@@ -422,7 +422,7 @@ status-crossing: $(STATUS_CROSSING_BENCH)
 	status=0; \
 	for seed in $(STATUS_CROSSING_SEEDS); do \
 	    log=$(STATUS_CROSSING_DIR)/seed_$$seed.log; \
-	    $(STATUS_CROSSING_BENCH) +test=status_coherent +seed=$$seed +verilator+seed+$$seed +quiet > $$log 2>&1 || true; \
+	    $(STATUS_CROSSING_BENCH) +test=status_coherent +seed=$$seed +verilator+seed+$$seed +sync_jitter +quiet > $$log 2>&1 || true; \
 	    if ! grep "^status bytes" $$log; then echo "seed $$seed: no result, see $$log"; status=1; fi; \
 	    grep -m 3 "ERROR" $$log || true; \
 	    grep -q "^BENCH PASS" $$log || status=1; \

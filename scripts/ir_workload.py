@@ -98,13 +98,16 @@ def main():
     sram.append(str(KIT / "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"))
 
     # BUILD
+    # The bench's main initial block compiles to one very large function, which took over half an hour at -Os, so
+    # the output is split and the model is built without optimization: it runs slower but builds in minutes.
     design = json.loads((ROOT / "design.json").read_text())
     bench = [str(ROOT / name) for name in design["bench"]["files"]]
     command = ["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-j", os.environ.get("THREADS", "4"), "--top-module", "ir_workload_top", "-DFUNCTIONAL",
                "--timescale", "1ns/1ps", str(cells), str(ROOT / "tests/netlist/verilator_cells.v"), *sram, *bench,
                str(ROOT / "tests/netlist/ir_workload_top.sv"), str(netlist), "--Mdir", str(work / "obj"),
-               "-o", "workload"]
+               "-o", "workload", "--output-split", "20000", "--output-split-cfuncs", "2000",
+               "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0"]
     if run(command, work / "build.log") != 0:
         print(f"IR WORKLOAD FAIL: the netlist bench did not build, see {work / 'build.log'}")
         return 2

@@ -23,6 +23,8 @@ package tb_pkg;
   longint phase_cycle = 0;
   longint clear_earliest = 0;
   longint clear_latest = 0;
+  longint clear_exact = -1;    // first fr_ready sample of a clear pass after rst_n rises, or -1
+  int clear_exact_spread = 0;  // edges either way that a synchronizer model may add
   int errors = 0;
   int max_errors = 5;
   bit quiet = 0;

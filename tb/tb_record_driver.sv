@@ -65,6 +65,10 @@ module tb_record_driver (
         if (ready_sample) begin
           if (cycle < clear_earliest)
             fail($sformatf("fr_ready high %0d cycles before the clear pass can have ended", clear_earliest - cycle));
+          if (clear_exact >= 0 && (cycle < clear_exact - clear_exact_spread || cycle > clear_exact + clear_exact_spread))
+            fail($sformatf("first fr_ready slot at edge %0d after the rise of rst_n, where the specification gives 1,032",
+                           cycle - clear_exact + 1032));
+          clear_exact = -1;
           set_phase(PH_IDLE);
         end else if (cycle > clear_latest) begin
           fail("fr_ready did not rise after the clear pass");

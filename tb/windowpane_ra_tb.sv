@@ -291,6 +291,13 @@ module windowpane_ra_tb;
     rst_n = 1;
     u_driver.abort = 0;
     start_clear(cycle);
+
+    // The first slot is the 1,032nd fr_clk edge after the rise (specification, section Operation), and the
+    // driver sees it at the falling edge before. Only the functional clock gives that count.
+    if (!scan_timing && !test_mode) begin
+      clear_exact = cycle + 1031;
+      clear_exact_spread = $test$plusargs("sync_jitter") ? 1 : 0;
+    end
   endtask
 
   task automatic wait_idle();
