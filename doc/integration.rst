@@ -228,17 +228,16 @@ several corners loaded write_timing_model gives every view the slow clock-to-out
 sign-off extracts, with the kit's OpenRCX rules and the resistance of each via cut, and its capacitance is scaled
 to 1.12 times nominal at the slow corner and 0.88 times at the fast one, with resistance left nominal.
 
-``make handoff HANDOFF_DB=build/eco1/6_final.odb`` wrote every view above from the final database of release 1.2,
-the ECO's (run 33, sha256 af1e613a8f3b, build/handoff); run 30 had written release 1.1's. The pads, pins and their
-order are the same in both releases (the frozen check's ports, pins and pin_order items, run 33).
+``make handoff`` wrote every view above from the final database of release 1.3 (run 34, sha256 f14a3419b5b3,
+build/handoff). The pads and their order are those of releases 1.1 and 1.2, since the floorplan script places
+them (doc/pinout.rst differs from release 1.2's only in its first line).
 
 Open items
 ----------
 
-Releases 1.1 and 1.2 are not signed off. The sign-off command gives ``SIGNOFF OPEN windowpane_ra (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record`` for release 1.1 (runs 30 and 33)
-and ``SIGNOFF OPEN windowpane_ra_eco1 (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record``
-for release 1.2 (run 33, commit b95abd6), each with the step goal's miss on the pending list, and the README's table of targets and results is the record. These items of the
-specification stay open, the first two in signoff/pending with their causes:
+Release 1.3 is not signed off. The sign-off command gives no verdict line yet (run 34, DRC running when this was written; its mutants check failed), with the step goal's miss on
+the pending list, and the README's table of targets and results is the record. These items of the specification
+stay open, the first three in signoff/pending with their causes:
 
 .. list-table::
    :header-rows: 1
@@ -247,10 +246,12 @@ specification stay open, the first two in signoff/pending with their causes:
      - figure
    * - allocation step that includes a list rebuild
      - at most 7,978 cycles by the specification's derivation (section Step time), against 1,100; the longest measured in run 34 is 6,759
+   * - utilization of the core
+     - 53.17% (run 34), against 52% within one point
    * - ranking width
      - one list entry a cycle, where the specification's sizing plans 32
    * - mutants caught by the design's own bench
-     - 24 of 30, against the 26 of a release; the sign-off check, which also counts the extra bench, passes
+     - 25 of 30 with the extra bench in run 34, against 26, and 76.7% by the design's own bench alone
 
 A list rebuild lengthens the analysis of a region with more than 256 rows or columns of multi-fail counts, which
 the test head must allow for in its time-out: a step takes at most 363 cycles (row) or 1,089 cycles (column)
