@@ -168,8 +168,14 @@ wp_list_stream) and 25 (the reset synchronizer's second stage, u_core.u_resets.u
 clock). 3, 7 and 17 are survivors that the README's Verification section traces from run 30's draw (17 there as 16). 25 moves
 the release of the core domain half a cycle, so the first fr_ready slot after a chip reset comes one edge early,
 inside the bench's old window of 1,024 to 1,088 cycles. Commit e786f49 holds that slot to the 1,032nd edge that the
-specification now gives, and the twelve bench runs pass with it; ``signoff run --only mutants`` on that commit was
-started at 04:49.
+specification now gives, and the twelve bench runs pass with it; ``signoff run --only mutants -j 6 --out build/signoff/mutants34`` on that commit
+then read::
+
+    PASS  mutants      2 of 2 items passed, 1009 s
+            note: all: 80.0% by the design's own bench alone, which is what binds at a release
+            note: control: 90.0% by the design's own bench alone, which is what binds at a release
+
+with survivors 2, 3, 7 and 17 in the draw of 30 and 104 and 110 in the control draw, the same draw as before.
 
 Own checks
 ----------
@@ -200,7 +206,7 @@ Not run or open
 
 - The sign-off verdict line: the DRC was still running when this was written.
 - Utilization 53.17%, a new miss of this layout (signoff/pending).
-- The mutants check (25 of 30); the run on the better test was still running.
+- The mutants check failed in run 34 itself (25 of 30); it passes on the bench of e786f49 in a run of its own, not in a full sign-off run.
 - ``make signoff`` from an empty build folder; ``signoff run --release``; the ``-bad`` targets of the own checks
   on this database other than ``make spi-inputs-bad``.
 - Survivor 104 of the control draw, in the list build's own must-repair count, has no test: it needs a first pass

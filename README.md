@@ -73,7 +73,7 @@ is in the README of commit 25fbb1a.
 | status byte with synchronizers that resolve an edge early or late | every byte a state that the core held | met: 0 bad bytes in six seeds, each about 2,823 polls with 8 to 10 frames across each region end, verdict and BIST end | `make status-crossing` |
 | bench on the synthesized and final netlists | passes | passes, 24 of 24 runs | sign-off gatesim |
 | coverage of the RTL | 90% of lines and of branches | passes: 99.5% of lines and 99.2% of branches by the design's own bench | sign-off coverage |
-| mutants | 26 of 30, and 14 of 20 in control logic | missed: 25 of 30 (83.3%, 85% needed), 1 proved equivalent; control passed, 18 of 20 by the design's own bench (90%) | sign-off mutants |
+| mutants | 26 of 30, and 14 of 20 in control logic | missed in run 34: 25 of 30 (83.3%, 85% needed), 1 proved equivalent. With the bench of commit e786f49, `signoff run --only mutants`: `PASS mutants 2 of 2`, 26 of 30, 80.0% by the design's own bench alone; control 90.0% by the own bench | sign-off mutants |
 | DRC and LVS of the final GDS | no marker; every pin on its net | LVS 27 of 27; DRC still running when this was written | sign-off drc and lvs |
 | full sign-off | SIGNOFF PASS | not met: mutants failed in run 34 | sign-off |
 
@@ -233,7 +233,8 @@ Release 1.3 is not signed off. The first two items stand in signoff/pending with
   status byte's ready bit, which never decides the bit), 7 (a redundant recount enable), 17 (a list stream queue
   load that never meets a waiting entry) and 25 (the chip reset synchronizer's second stage on an inverted clock,
   which moves the first slot after a reset one edge early). The bench now holds that slot to the specification's
-  1,032nd edge (commit e786f49). In the control draw 104 (a bit of the list build's own must-repair count, which
+  1,032nd edge (commit e786f49), and `signoff run --only mutants` on that commit passes (26 of 30, 80.0% by the
+  design's own bench alone, under a release's bar) with survivors 2, 3, 7 and 17. In the control draw 104 (a bit of the list build's own must-repair count, which
   matters only with more than 64 must-repair rows) and 110 survived, and the draw passed.
 - The worst setup slack is +0.0279 ns (run 34), where release 1.2's ECO rounds had reached +0.1507 ns on release
   1.1's database. The flow's post-route rounds stop at zero slack.
