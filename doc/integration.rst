@@ -235,7 +235,7 @@ them (doc/pinout.rst differs from release 1.2's only in its first line).
 Open items
 ----------
 
-Release 1.3 is not signed off. The sign-off command gives no verdict line yet (run 34, DRC running when this was written; its mutants check failed), with the step goal's miss on
+Release 1.3 is not signed off. The sign-off command gives ``SIGNOFF FAIL windowpane_ra (not signed off): 27 passed; failed: mutants; open: goals; not applicable: frozen, rebuilt, levels, faults, record`` (run 34; its mutants check passes on the bench of commit e786f49 in a run of its own), with the step goal's miss on
 the pending list, and the README's table of targets and results is the record. These items of the specification
 stay open, the first three in signoff/pending with their causes:
 

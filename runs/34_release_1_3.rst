@@ -102,8 +102,7 @@ Sign-off
 folder that ``make finish`` had built. Every stage's stamp matched the committed sources, so no stage ran again
 (the GDS kept its 03:07 time). This is not a rebuild from an empty folder, which was not run for release 1.3.
 
-The command's lines so far (notes cut to the ones that bear on the verdict; the DRC was still running when this
-was written)::
+The command's lines (notes cut to the ones that bear on the verdict)::
 
     signoff 1.6d: windowpane_ra (block, ihp-sg13g2)
     N/A   frozen       the configuration freezes nothing
@@ -139,6 +138,14 @@ was written)::
             fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
             note: all: 76.7% by the design's own bench alone, which is what binds at a release
             note: control: 90.0% by the design's own bench alone, which is what binds at a release
+    PASS  drc          3 of 3 items passed, 8895 s
+            note: not counted: 1016 markers inside black boxes, where a bond pad meets its I/O cell
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    OPEN  goals        3 of 4 items passed, 0 s
+            fail bench_max_step_cycles: 6759 (at most 1100) [open: ...]
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL windowpane_ra (not signed off): 27 passed; failed: mutants; open: goals; not applicable: frozen, rebuilt, levels, faults, record
 
 Worst slack from the check's reports, ns:
 
@@ -204,9 +211,10 @@ From make signoff (in the clone) unless marked:
 Not run or open
 ---------------
 
-- The sign-off verdict line: the DRC was still running when this was written.
 - Utilization 53.17%, a new miss of this layout (signoff/pending).
-- The mutants check failed in run 34 itself (25 of 30); it passes on the bench of e786f49 in a run of its own, not in a full sign-off run.
+- The mutants check failed in run 34 itself (25 of 30); it passes on the bench of e786f49 in a run of its own, and
+  ``signoff run --only bench,coverage,gatesim`` on that commit passes (bench 18 of 18, coverage 3 of 3 with 99.5% of
+  lines and 99.2% of branches, gatesim 24 of 24). No full sign-off run was made on that bench.
 - ``make signoff`` from an empty build folder; ``signoff run --release``; the ``-bad`` targets of the own checks
   on this database other than ``make spi-inputs-bad``.
 - Survivor 104 of the control draw, in the list build's own must-repair count, has no test: it needs a first pass

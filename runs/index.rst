@@ -430,11 +430,11 @@ um2. Utilization is cells and macros over the core.
      - 52.97%
    * - release 1.3: new layout with ECO 1 in the sources and four repairs (:doc:`34_release_1_3`)
      - 9323154
-     - GDS and full sign-off; mutants failed (25 of 30), DRC running when recorded; own checks pass but step-time and utilization
+     - GDS and full sign-off: SIGNOFF FAIL on mutants (25 of 30; PASS with the bench of e786f49 in a run of its own), goals open on the step goal; own checks pass but step-time and utilization
      - +0.0279 func and bist (sign-off)
      - 0 (sign-off)
      - +0.0005 fast (sign-off)
      - 0
-     - 0 router; sign-off DRC running
+     - 0 router; sign-off DRC 3 of 3
      - 920,226
      - 53.17%

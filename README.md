@@ -17,11 +17,12 @@ tests/, so `make finish` builds release 1.3 from synthesis. One `make signoff TH
 clean clone of commit 9323154, whose build/ linked to the folder that `make finish THREADS=8` had just built,
 found every stage up to date and gave, as printed:
 
-- release 1.3 (run 34): no verdict line yet; the run's DRC was still running when this was written
+- release 1.3 (run 34): `SIGNOFF FAIL windowpane_ra (not signed off): 27 passed; failed: mutants; open: goals; not applicable: frozen, rebuilt, levels, faults, record`
 
-Every check that had ended passed but two. The mutants check read 25 of 30 caught (83.3%, 85% needed), so run 34 cannot end
-in SIGNOFF OPEN; its five survivors are in Open items, and the bench has since checked the first slot after a chip reset
-exactly (commit e786f49). The project's own checks all passed but `make step-time` (the step goal's miss) and the
+Every check passed but the mutants check, which read 25 of 30 caught (83.3%, 85% needed), and the step goal on the
+pending list. The bench has since held the first slot after a chip reset to the specification's edge (commit
+e786f49), and `signoff run --only mutants` then passes (26 of 30), as do bench, coverage and gatesim in a run of
+their own; no full sign-off run has been made on that bench. The project's own checks all passed but `make step-time` (the step goal's miss) and the
 utilization, 53.17% against 52% within one point, which is new in this layout and listed in signoff/pending.
 
 ECO 1's scripts and patches (eco/, signoff/windowpane_ra_eco1.toml and its frozen table) are outside the build
@@ -35,7 +36,7 @@ databases repeat byte for byte at a fixed count.
 | 1.0 | 69ca214 | run 24; run 28 at cc9acc0 rebuilt its final database byte for byte | run 24: `SIGNOFF FAIL`, on mutants alone; run 28: `SIGNOFF PASS`, with a step figure that left out the rebuild |
 | 1.1 | f067a14 | run 30; run 33 rebuilt its final database byte for byte | run 30: `SIGNOFF OPEN windowpane_ra (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record`; run 33: the same |
 | 1.2 (1.1 with ECO 1) | b95abd6 | run 33 (A: sign-off in the working checkout; B: make signoff from a clean checkout, whose ECO level ran out of memory) | run 33 A: `SIGNOFF OPEN windowpane_ra_eco1 (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record` |
-| 1.3 | 9323154 | run 34 | not yet printed (DRC running); mutants failed, 25 of 30 |
+| 1.3 | 9323154 | run 34 | `SIGNOFF FAIL windowpane_ra (not signed off): 27 passed; failed: mutants; open: goals; not applicable: frozen, rebuilt, levels, faults, record`; on the bench of e786f49, `--only mutants`: PASS |
 
 <img src="runs/layout.png" alt="routed layout of release 1.3" width="360">
 
@@ -61,12 +62,12 @@ is in the README of commit 25fbb1a.
 | fail-record throughput | <= 2.0 cycles per record | 2.000 | bench `+test=workload` |
 | allocation step, not contended | <= 1,100 cycles | missed: a step with a list rebuild takes at most 7,978 cycles by the specification's derivation (section Step time), and the longest measured whole is 6,759 cycles (`review`, case refill_full_lists; 6,300 and 6,291 in `full_list` and `workload`, 7,765 in `rebuild_bound`); a step without a rebuild takes at most 363 cycles (row) or 1,089 (column) by the same derivation, and at most 1,070 in the bench's runs | sign-off goals (bench `step_cycles`); `make step-time` |
 | ingress latency, pad register to table write | <= 6 cycles | 6 edges for all 721 table writes (the RTL of commit 8c044d1, which the repairs leave on this path) | `make ingress-latency` |
-| cells | about 31,000 | 32,163 logic cells, 34,031 after synthesis with buffers and ties, 8,104 flip-flops (1.2: 31,867, 33,800, 8,069); sign-off size 2 of 2 | sign-off size check |
+| cells | about 31,000 | 32,163 logic cells, 34,099 after synthesis with buffers and ties, 8,104 flip-flops (1.2: 31,867, 33,800, 8,069); sign-off size 2 of 2 | sign-off size check |
 | utilization, routed | 52% within one point | missed: 53.17% (920,226 um2 of cells, 1,735,332 um2 of macros, core 2,236 by 2,234 um; 1.2: 52.97%) | scripts/check_utilization.py |
 | die | 2,976 um square (8.80 to 8.86 mm2) | 2,976 um square, 8,856,576 um2 | sign-off goals |
 | signal routing layers | Metal1 to Metal5 inside the pad ring | 0 of 45,256 routed signal nets above Metal5 | scripts/check_signal_layers.py |
 | scan groups, flip-flops per chain | 24% to 26% each | 2,061, 1,992, 2,054 and 1,997 of 8,104 (25.4%, 24.6%, 25.3%, 24.6%) | scripts/scan_flush.py on the final netlist |
-| static IR drop per rail at 1.25 times the workload | < 2% | met: recount sweep 0.39% on `VDD` and `VSS`, scan shift 0.31% and 0.25%; BIST 0.45% on each as a figure (`make ir-drop` with the script of commit e786f49, see Open items); sign-off ir 2 of 2 | scripts/ir_drop.py (runs/ir_and_hold.txt); sign-off ir |
+| static IR drop per rail at 1.25 times the workload | < 2% | met: recount sweep 0.39% on `VDD` and `VSS`, scan shift 0.31% and 0.25%; BIST 0.45% on each as a figure (`make ir-drop` with the script of commit e786f49); sign-off ir 2 of 2 | scripts/ir_drop.py; sign-off ir |
 | scan flush through four chains, shift-capture-shift | passes | passes: chains of 2,061, 1,992, 2,054 and 1,997, every flop checked after the hand-over, the capture and the unload | scripts/scan_flush.py on the final netlist |
 | BIST on the netlist, clean and with an injected fault | passes, and the faulty macro alone fails | passes | scripts/bist_netlist.py on the final netlist |
 | no unknown control output after reset (Icarus, four states) | none | none in 3,261 checks | scripts/xcheck.py on the final netlist |
@@ -74,8 +75,8 @@ is in the README of commit 25fbb1a.
 | bench on the synthesized and final netlists | passes | passes, 24 of 24 runs | sign-off gatesim |
 | coverage of the RTL | 90% of lines and of branches | passes: 99.5% of lines and 99.2% of branches by the design's own bench | sign-off coverage |
 | mutants | 26 of 30, and 14 of 20 in control logic | missed in run 34: 25 of 30 (83.3%, 85% needed), 1 proved equivalent. With the bench of commit e786f49, `signoff run --only mutants`: `PASS mutants 2 of 2`, 26 of 30, 80.0% by the design's own bench alone; control 90.0% by the own bench | sign-off mutants |
-| DRC and LVS of the final GDS | no marker; every pin on its net | LVS 27 of 27; DRC still running when this was written | sign-off drc and lvs |
-| full sign-off | SIGNOFF PASS | not met: mutants failed in run 34 | sign-off |
+| DRC and LVS of the final GDS | no marker; every pin on its net | met: DRC 3 of 3, every deck to its end with density, in 8,895 s (1,016 markers inside the pad cells' black boxes, where a bond pad meets its I/O cell, not counted by the check); LVS 27 of 27 | sign-off drc and lvs |
+| full sign-off | SIGNOFF PASS | not met: `SIGNOFF FAIL windowpane_ra (not signed off): 27 passed; failed: mutants; open: goals; not applicable: frozen, rebuilt, levels, faults, record` | sign-off |
 
 ## Tools
 
@@ -203,9 +204,13 @@ What was run for release 1.3 (run 34):
   clone of commit 9323154 whose build/ linked to that build folder; every stage's stamp matched, so nothing was
   built again. It ran `signoff run signoff/windowpane_ra.toml -j 8 --record` beside `make layout-checks`, `make
   spi-inputs` on the final database and its extraction, `make step-time`, `make status-crossing`, and `make
-  ir-drop`, `make scan-flush`, `make bist-netlist` and `make xcheck` on the final netlist. runs/signoff.csv and
-  runs/ir_and_hold.txt hold its figures. A first start of the same run failed the crossings check on an entry
-  that named the old frame reset; the entry was mended (commit 9323154) and the run started again.
+  ir-drop`, `make scan-flush`, `make bist-netlist` and `make xcheck` on the final netlist. runs/signoff.csv holds
+  its figures. Its `make ir-drop` was stopped after over an hour compiling the netlist bench at -Os, so it ran
+  again in the working checkout with the split build of commit e786f49 (the figures above); runs/ir_and_hold.txt
+  was not rewritten and is still release 1.2's. A first start of the same run failed the crossings check on an
+  entry that named the old frame reset; the entry was mended (commit 9323154) and the run started again.
+- On commit e786f49 (the bench's exact first slot after a chip reset): `signoff run --only mutants` (PASS, 26 of
+  30) and `signoff run --only bench,coverage,gatesim` (PASS, 18, 3 and 24 items).
 - On the same final database: `make handoff`, `make pinout`, runs/layout.png and runs/placement.png, and `make
   ingress-latency` on the RTL.
 - Not run: `make signoff` from an empty build folder, `signoff run --release`, and the `-bad` targets of the own
