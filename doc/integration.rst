@@ -38,12 +38,11 @@ Every edge has three core supply pads, and the core ring on TopMetal1 and TopMet
 pad supply pairs sit on the north and east edges, beside the outputs of the fail-record and result ports.
 
 - The chip's static IR-drop limit is 2% per rail at 1.25 times the larger workload. On the final database of
-  release 1.2 (run 32, ``make ir-drop``, runs/ir_and_hold.txt) the recount sweep gives 0.39% on both rails and
-  scan shift 0.19% on each, each rail fed from its six core pads; release 1.1's database (run 30) gave the same
-  figures to these digits.
+  release 1.3 (run 34, ``make ir-drop``) the recount sweep gives 0.39% on both rails and scan shift 0.31% on
+  ``VDD`` and 0.25% on ``VSS``, each rail fed from its six core pads.
 - The drop of the package and the board adds to the chip's own, so the board must budget it on its side.
-- BIST runs all ten macros at once and draws 70.5 mW at the slow corner, against 38.0 mW for the
-  recount sweep (release 1.2, run 32; 70.3 and 37.8 mW in release 1.1, run 30). Its drop on the chip is 0.49% on ``VDD`` and 0.45% on ``VSS`` at 1.25 times, a figure
+- BIST runs all ten macros at once and draws 71.1 mW at the slow corner, against 38.5 mW for the
+  recount sweep (release 1.3, run 34). Its drop on the chip is 0.45% on each rail at 1.25 times, a figure
   for sizing the test head's supply and not a limit.
 
 Bring-up and reset
@@ -121,11 +120,10 @@ as generated clocks of the scan clock that each carries, and the tester must tre
 them as data. Sign-off of run 30 times them so in shift and capture, with every port's setup and hold met at
 both corners.
 
-Each scan group holds a quarter of the flip-flops, 24% to 26% by the specification. The chains of release 1.1 hold
-2,068, 1,954, 2,023 and 1,997 flip-flops (run 30). Release 1.2 adds the 27 flip-flops of ``WHOLE_STEP`` to chain 2,
-which then holds 2,050 (run 32), so a pattern still takes 2,068 shift cycles, and at each of the four shift edges a
-quarter of the flip-flops switch. A tester's scan patterns of release 1.1 do not fit release 1.2: chain 2 is 27
-flip-flops longer.
+Each scan group holds a quarter of the flip-flops, 24% to 26% by the specification. The chains of release 1.3 hold
+2,061, 1,992, 2,054 and 1,997 of its 8,104 flip-flops (run 34), so a pattern takes 2,061 shift cycles, and at each
+of the four shift edges a quarter of the flip-flops switch. Release 1.3 is a new layout, so a tester's scan
+patterns of releases 1.1 and 1.2 do not fit it.
 
 Board assumptions
 -----------------
