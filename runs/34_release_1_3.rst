@@ -214,7 +214,8 @@ Not run or open
 - Utilization 53.17%, a new miss of this layout (signoff/pending).
 - The mutants check failed in run 34 itself (25 of 30); it passes on the bench of e786f49 in a run of its own, and
   ``signoff run --only bench,coverage,gatesim`` on that commit passes (bench 18 of 18, coverage 3 of 3 with 99.5% of
-  lines and 99.2% of branches, gatesim 24 of 24). No full sign-off run was made on that bench.
+  lines and 99.2% of branches, gatesim 24 of 24), as does ``make status-crossing`` with its ``+sync_jitter`` window
+  (six seeds). No full sign-off run was made on that bench.
 - ``make signoff`` from an empty build folder; ``signoff run --release``; the ``-bad`` targets of the own checks
   on this database other than ``make spi-inputs-bad``.
 - Survivor 104 of the control draw, in the list build's own must-repair count, has no test: it needs a first pass
