@@ -1072,7 +1072,7 @@ wp_analysis ports
 Floorplan and clocking
 ----------------------
 
-The die is 2,976 um square with the core 2,236 um square (the section Area derives both). The table banks sit at the four corners
+The die is 2,976 um square with the core 2,256 um square (the section Area derives both). The table banks sit at the four corners
 of the core (bank 0 north-west, 1 north-east, 2 south-west, 3 south-east), north-row macros unrotated with
 pins facing south and south-row macros mirrored with pins facing north. The four counter macros form a
 cluster in the east half of the central band with their pins facing a channel that holds the counter-update
@@ -1112,16 +1112,20 @@ Budgets
 Area
 ~~~~
 
-The macros take 1.735 mm2. The standard cells take about 0.66 mm2: some 5,700 scan flip-flops at 64 um2 and
-19,000 other cells at 11 um2, plus 15% for the clock tree, repair and hold. At 52% utilization the core is
-(1.735 + 0.66) / 0.52 = 4.6 mm2, about 2.15 mm square. With 370 um from the core to the die edge (seal ring
-70, bond pad 70, pad cell 180, supply ring 50) the die is about 2.89 mm, and an edge fits 28 pads against the
-23 of the busiest edge.
+The macros take 1.735 mm2. The plan counted 0.66 mm2 of standard cells (some 5,700 scan flip-flops at 64 um2
+and 19,000 other cells at 11 um2, plus 15% for the clock tree, repair and hold), a core of 2.15 mm at 52%
+and, with a ring of 370 um, a die of about 2.89 mm. Scan, the clock tree and repair made the cells larger,
+and the outline was fixed from the routed design at a die of 2,976 um square.
 
-Scan, the clock tree and repair made the cells larger than planned. The first routed pass had 0.860 mm2 of
-standard cells in a 2,150 um core, 53.6% utilization. The floorplan now sizes the core from the synthesized
-cells with that growth, and gives a core of 2,236 um and a die of 2,976 um. The routed rebuild in that outline
-had 0.852 mm2 of cells, (1.735 + 0.852) / 2.236^2 = 51.8%.
+The ring is 360 um: seal ring 70, bond pad 70, pad cell 180 and supply ring 40. The supply ring takes
+30 um from the core edge (two 10 um rings 4 um apart, 6 um from the core), and 10 um keep it clear of the
+pad cells. The core is then 2,256 um square (5.09 mm2), and at 52% it holds 2.647 mm2 of macros and cells,
+so 0.912 mm2 of routed standard cells.
+
+The floorplan stage estimates the routed cells as the synthesized cells, with the area that scan adds to each
+flip-flop, times a growth of 1.22 for the clock tree, repair, hold and antenna cells (run 34 measured 0.920 mm2
+routed against 0.755 mm2 synthesized with scan). It stops if the estimate leaves 51% to 53%. The layout checks
+judge the routed design against 52% within one point.
 
 Timing
 ~~~~~~

@@ -4,16 +4,15 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # CORE SIZE
-# The specification's floorplan (section Area): a 2,236 um core in a 2,976 um die, which the die-area goal holds,
-# with macros and routed cells at 52% of the core within one point. Synthesis gives the cells, and scan adds the
+# The die is fixed at 2,976 um by the die-area goal, and the specification's floorplan (section Area) fills the
+# core to 52% within one point with macros and routed cells. Synthesis gives the cells, and scan adds the
 # difference between a scan flip-flop and its plain twin. The clock tree, repair, hold and antenna cells then add
-# a share: 24.7% in run 14 (926,460 um2 routed against 743,104 after synthesis and scan), of which the clock tree
-# was about 97,000 um2; with buf_8 at its leaves and branches it takes about 30,000 um2 less (run 15's tree trials),
-# so the flow counts 21%. The stage stops if that estimate leaves 51% to 53%; the layout checks judge the routed design.
-set core_side 2236.0
+# a share: 22.0% in run 34 (920,226 um2 routed against 754,545 after synthesis and scan). The stage stops if that
+# estimate leaves 51% to 53%; the layout checks judge the routed design.
+set core_side 2256.0
 set utilization_low 0.51
 set utilization_high 0.53
-set growth 1.21
+set growth 1.22
 set macro_area 0.0
 set cell_area 0.0
 set flops 0
@@ -37,8 +36,9 @@ if {$estimate < $utilization_low || $estimate > $utilization_high} {
         $placed_area $growth [expr {100 * $estimate}] $core_side]
 }
 
-# A pad ring of 370 um on each side: seal ring 70, bond pad 70, pad cell 180 and core supply ring 50.
-set ring 370.0
+# A pad ring of 360 um on each side: seal ring 70, bond pad 70, pad cell 180 and core supply ring 40. The
+# supply ring itself takes 30 um from the core edge (flow/pdn.tcl), so 10 um stay clear of the pad cells.
+set ring 360.0
 set die_side [expr {$core_side + 2 * $ring}]
 puts [format "Floorplan: cells %.0f um2 (%d flip-flops, scan adds %.0f), macros %.0f um2, core %.0f um, die %.0f um, %.1f%% expected" \
     $cell_area $flops $scan_area $macro_area $core_side $die_side [expr {100 * $estimate}]]

@@ -1690,12 +1690,96 @@ module windowpane_ra_tb;
     wait_idle();
   endtask
 
+  // MUST-REPAIR ROWS AT A REBUILD
+  // The h-th column pair of codeword 0, bits 2h and 2h + 1 in rows 16h to 16h + 15, takes a spare column in step
+  // h + 1, so rows 0 to 255 have no multi-fail count left after step 16. The rows from MUST_FIRST on, one two-bit
+  // codeword each on codewords 1 to 15, are too many for the row list. The pick of step 17 first finds one of their
+  // columns, whose kind is used up, so both lists are rebuilt, and with no spare column left each of these rows is
+  // must-repair.
+  // The first pass lists the first 256 of them, four to a word, and the rows that the full list drops must cost it
+  // no cycle, so the rebuild is held to the count of the section Step time for exactly this map.
+  localparam int MUST_FIRST = 1024;
+  localparam int MUST_ROWS = 384;
+  // first pass with 64 words of four pushes, threshold reads, second pass with 64 full words, maxima passes
+  localparam longint MUST_REBUILD_CYCLES = (3074 + 3 * 64) + 6 + (3076 + 64) + 283;
+
+  function automatic void make_must_rebuild_region();
+    int count;
+    count = 0;
+    count++;
+    records[count] = REGION_START;
+    for (int row = 0; row < 256; row++)
+      for (int k = 0; k < 2; k++) begin
+        count++;
+        records[count] = fail_record(row, 0, 2 * (row / 16) + k);
+      end
+    for (int i = 0; i < MUST_ROWS; i++)
+      for (int k = 0; k < 2; k++) begin
+        count++;
+        records[count] = fail_record(MUST_FIRST + i, 1 + i % 15, 2 * (i / 15) + k);
+      end
+    count++;
+    records[count] = REGION_END;
+    record_count = count;
+  endfunction
+
+  task automatic run_must_rebuild_region();
+    int first;
+    logic [15:0] word;
+    longint whole;
+    longint rebuild;
+
+    make_must_rebuild_region();
+    note($sformatf("must-repair rebuild region: %0d rows from row %0d, %0d records", MUST_ROWS, MUST_FIRST,
+                   record_count));
+    first = u_monitor.count;
+    u_driver.clear_log();
+    send_records(1, record_count, FULL);
+    wait_count(first + 34, 80000);
+    if (u_monitor.count < first + 34)
+      return;
+
+    // steps 1 to 16
+    for (int step = 0; step < 16; step++) begin
+      word = u_monitor.words[first + 2 * step];
+      if (word != {4'b0100, 4'd0, 8'(2 * step)})
+        fail($sformatf("must-repair rebuild region step %0d: %s, where spare column (0,%0d) is due", step + 1,
+                       word_text(word), 2 * step));
+      word = u_monitor.words[first + 2 * step + 1];
+      if (word[15:14] != 2'b10 || word[11])
+        fail($sformatf("must-repair rebuild region step %0d: %s, where a step end without a rebuild is due", step + 1,
+                       word_text(word)));
+    end
+
+    // step 17
+    word = u_monitor.words[first + 32];
+    if (word != {4'b0000, 12'(MUST_FIRST)})
+      fail($sformatf("must-repair rebuild region step 17: %s, where spare row %0d is due", word_text(word), MUST_FIRST));
+    word = u_monitor.words[first + 33];
+    if (word[15:14] != 2'b10 || !word[11] || word[13]) begin
+      fail($sformatf("must-repair rebuild region step 17: %s, where an uncontended step end after a rebuild is due",
+                     word_text(word)));
+      return;
+    end
+    whole = u_monitor.stamps[first + 33] - u_monitor.stamps[first + 31];
+    rebuild = whole - word[10:0];
+    $display("must-repair rebuild region: step 17 takes %0d cycles whole, %0d in its cycle field, rebuild %0d", whole,
+             word[10:0], rebuild);
+    if (rebuild > MUST_REBUILD_CYCLES)
+      fail($sformatf("must-repair rebuild region: rebuild of %0d cycles, over the %0d that the specification gives this map",
+                     rebuild, MUST_REBUILD_CYCLES));
+
+    chip_reset(8);
+    wait_idle();
+  endtask
+
   task automatic test_rebuild_bound();
     watchdog_cycles = 300000;
     start_up();
     run_rebuild_region(1875, 1400);
     run_rebuild_region(600, 1400);
     run_rebuild_region(2488, 1400);
+    run_must_rebuild_region();
   endtask
 
   // STATUS BYTE
