@@ -438,3 +438,13 @@ um2. Utilization is cells and macros over the core.
      - 0 router; sign-off DRC 3 of 3
      - 920,226
      - 53.17%
+   * - release 1.3 laid out again in a 2,256 um core, same die (:doc:`35_release_1_3_core`)
+     - 43b0183
+     - GDS and full sign-off: SIGNOFF OPEN, 28 passed, goals open on the step goal (mutants 26 of 30); own checks pass but step-time
+     - +0.0693 func and bist (sign-off)
+     - 0 (sign-off)
+     - +0.0006 fast (sign-off)
+     - 0
+     - 0 router; sign-off DRC 3 of 3
+     - 914,146
+     - 52.13%

@@ -8,19 +8,19 @@ windowpane_ra,bench_row_step_cycles,336
 windowpane_ra,bench_step_cycles,6291
 windowpane_ra,bench_step_work_cycles,336
 windowpane_ra,bench_whole_step_register,6291
-windowpane_ra,cell_area_um2,920226
-windowpane_ra,core_area_um2,4.99482e+06
+windowpane_ra,cell_area_um2,914146
+windowpane_ra,core_area_um2,5.0825e+06
 windowpane_ra,die_area_um2,8.85658e+06
 windowpane_ra,excepted_endpoints,586
 windowpane_ra,exceptions,19
-windowpane_ra,hold_slack_ns,0.000503
+windowpane_ra,hold_slack_ns,0.000578
 windowpane_ra,max_delays_ns,40
 windowpane_ra,period_ns,10
-windowpane_ra,power_mw,55.6085
-windowpane_ra,setup_slack_ns,0.027865
+windowpane_ra,power_mw,55.6032
+windowpane_ra,setup_slack_ns,0.069265
 windowpane_ra,synth_cells,34099
 windowpane_ra,timed_endpoints,85738
-windowpane_ra,wire_length_um,4.34043e+06
+windowpane_ra,wire_length_um,4.26604e+06
 windowpane_ra_eco1,bench_column_step_cycles,1070
 windowpane_ra_eco1,bench_contended_step_cycles,1425
 windowpane_ra_eco1,bench_cycles_per_record,2

@@ -7,23 +7,24 @@ rows and spare columns (16 of each) until no codeword has two failing bits left.
 SG13G2: a 100 MHz core, ten single-port SRAM macros and about 33,000 standard cells inside an 84-pad ring, with
 full scan in four staggered groups, clock gating and March BIST on every macro.
 
-**Release 1.3 (commit 9323154, run 34) is not signed off.** Release 1.3 is a new layout of release 1.2's
+**Release 1.3 (commit 43b0183, run 35) is not signed off.** Release 1.3 is a new layout of release 1.2's
 function with four repairs: a chip reset inside an SPI frame no longer lets the rest of the frame act as a new
 frame, the list build's first pass spends no cycle on a line that the list cannot take, the status byte crosses
 to the SPI clock as one snapshot a frame, and `spi_mosi` and `spi_cs_n` are timed from the falling edge of
 `spi_sclk`, as mode 0 launches them (the specification, sections Resets, Step time and Budgets, and the interface
 specification, sections SPI port and Colliding requests). ECO 1's patches are now part of rtl/, tb/, model/ and
-tests/, so `make finish` builds release 1.3 from synthesis. One `make signoff THREADS=8 SIGNOFF_ARGS=--record` in a
-clean clone of commit 9323154, whose build/ linked to the folder that `make finish THREADS=8` had just built,
-found every stage up to date and gave, as printed:
+tests/, so `make finish` builds release 1.3 from synthesis. The first layout of these sources (run 34, commit
+9323154) filled 53.17% of the core, so run 35 lays them out again in a core of 2,256 um inside the same 2,976 um
+die (the specification, section Area). One `make signoff THREADS=8 SIGNOFF_ARGS=--record` in a clean clone of
+commit 43b0183, whose build/ linked to the folder that `make finish THREADS=8` had just built, found every stage
+up to date and gave, as printed:
 
-- release 1.3 (run 34): `SIGNOFF FAIL windowpane_ra (not signed off): 27 passed; failed: mutants; open: goals; not applicable: frozen, rebuilt, levels, faults, record`
+- release 1.3 (run 35): `SIGNOFF OPEN windowpane_ra (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record`
 
-Every check passed but the mutants check, which read 25 of 30 caught (83.3%, 85% needed), and the step goal on the
-pending list. The bench has since held the first slot after a chip reset to the specification's edge (commit
-e786f49), and `signoff run --only mutants` then passes (26 of 30), as do bench, coverage and gatesim in a run of
-their own; no full sign-off run has been made on that bench. The project's own checks all passed but `make step-time` (the step goal's miss) and the
-utilization, 53.17% against 52% within one point, which is new in this layout and listed in signoff/pending.
+Every check passed but the goals, which stay open on the step goal of the pending list. The mutants check passes
+with the extra bench (26 of 30); the design's own bench alone catches 80%, under a release's bar. The project's own
+checks all passed but `make step-time` (the step goal's miss), and the utilization is 52.13%, within the
+specification's 52% within one point (run 34: 53.17%).
 
 ECO 1's scripts and patches (eco/, signoff/windowpane_ra_eco1.toml and its frozen table) are outside the build
 and CI. They build release 1.2 at commit 25fbb1a: `make finish THREADS=8`, then `make eco1-finish THREADS=8`.
@@ -36,47 +37,47 @@ databases repeat byte for byte at a fixed count.
 | 1.0 | 69ca214 | run 24; run 28 at cc9acc0 rebuilt its final database byte for byte | run 24: `SIGNOFF FAIL`, on mutants alone; run 28: `SIGNOFF PASS`, with a step figure that left out the rebuild |
 | 1.1 | f067a14 | run 30; run 33 rebuilt its final database byte for byte | run 30: `SIGNOFF OPEN windowpane_ra (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record`; run 33: the same |
 | 1.2 (1.1 with ECO 1) | b95abd6 | run 33 (A: sign-off in the working checkout; B: make signoff from a clean checkout, whose ECO level ran out of memory) | run 33 A: `SIGNOFF OPEN windowpane_ra_eco1 (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record` |
-| 1.3 | 9323154 | run 34 | `SIGNOFF FAIL windowpane_ra (not signed off): 27 passed; failed: mutants; open: goals; not applicable: frozen, rebuilt, levels, faults, record`; on the bench of e786f49, `--only mutants`: PASS |
+| 1.3 | 43b0183 | run 35 (run 34 at 9323154 was its first layout, with 53.17% utilization) | run 35: `SIGNOFF OPEN windowpane_ra (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record`; run 34: `SIGNOFF FAIL windowpane_ra (not signed off): 27 passed; failed: mutants; open: goals; not applicable: frozen, rebuilt, levels, faults, record` |
 
 <img src="runs/layout.png" alt="routed layout of release 1.3" width="360">
 
 ## Targets and results
 
-Every figure is release 1.3's and comes from run 34 (runs/34_release_1_3.rst): the sign-off command's figures
-from its `signoff run signoff/windowpane_ra.toml -j 8 --record` inside `make signoff`, and the project's own checks
-from the same `make signoff`. The pinout, the pictures and the hand-off views were made from the same final
-database (sha256 f14a3419b5b3). Release 1.2's figure follows in brackets where it bears on a change; its own table
-is in the README of commit 25fbb1a.
+Every figure is release 1.3's and comes from run 35 (runs/35_release_1_3_core.rst): the sign-off command's
+figures from its `signoff run signoff/windowpane_ra.toml -j 8 --record` inside `make signoff`, and the project's
+own checks from the same `make signoff`. The pinout, the pictures and the hand-off views were made from the same
+final database (sha256 59be69d33b6c). The figure of run 34, the first layout of the same sources, follows in
+brackets where it bears on the change; release 1.2's table is in the README of commit 25fbb1a.
 
 | target (slow corner 1.08 V, 125 C, 5% OCV) | limit | measured | source |
 |---|---|---|---|
-| core clock `core_clk`, setup, every mode | 10 ns, slack >= 0 | met: worst +0.0279 ns in `func` and `bist` (u_core.u_analysis.u_seq.state[8] to u_core.u_analysis.u_counters.upd_hold), +0.1737 ns in `shift`, +9.17 ns in `capture` (1.2: +0.1507 ns) | sign-off slack |
-| hold at the slow and fast corners, every mode | >= 0 | met: worst +0.0005 ns at the fast corner, +0.0642 ns at the slow corner, in every mode (1.2: +0.0002 ns fast) | sign-off slack |
-| fail-record port (6.5 ns outside), result port (4.5 ns), SPI and test pins (16 ns) | slack >= 0 | met (72 of 72 slack items); `spi_mosi` and `spi_cs_n` timed from the falling edge of `spi_sclk`: setup +0.985 ns slow, hold +20.25 ns fast | sign-off slack; `make spi-inputs` |
+| core clock `core_clk`, setup, every mode | 10 ns, slack >= 0 | met: worst +0.0693 ns in `func` and `bist` (u_core.spare_is_col to the clock gate u_core.u_table.u_slice1.g_spare[6].u_col_gate), +0.0924 ns in `shift`, +9.42 ns in `capture` (run 34: +0.0279 ns) | sign-off slack |
+| hold at the slow and fast corners, every mode | >= 0 | met: worst +0.0006 ns at the fast corner, +0.1203 ns at the slow corner, in every mode (run 34: +0.0005 ns fast) | sign-off slack |
+| fail-record port (6.5 ns outside), result port (4.5 ns), SPI and test pins (16 ns) | slack >= 0 | met (72 of 72 slack items); `spi_mosi` and `spi_cs_n` timed from the falling edge of `spi_sclk`: setup +1.480 ns slow, hold +20.131 ns fast | sign-off slack; `make spi-inputs` |
 | slew, capacitance and fanout | the kit's limits | met (37 of 37 items) | sign-off electrical |
 | parasitics and routing | every net extracted and connected | met: parasitics 3 of 3, routing 4 of 4 | sign-off parasitics and routing |
 | clock slew at the typical corner, skew at the port registers | 150 ps; 3% of the period with macros, or 500 ps | met: clocks 29 of 29 in every mode | sign-off clocks |
-| clock insertion delay | < 3.5 ns (3.2 ns planned) | met: 1.81 to 3.08 ns slow, 0.79 to 1.56 ns fast | scripts/check_insertion_delay.py |
-| skew at the port registers, own figure | 0.5 ns | `func` 0.291 ns slow, 0.161 ns fast (46 port registers, `frame_armed` the furthest from the mean) | scripts/check_port_skew.py |
-| hold buffers | < 8% of cell area | 3.86% (2,190 cells, 35,544 um2; 1.2: 3.36%) | scripts/layout_figures.tcl |
+| clock insertion delay | < 3.5 ns (3.2 ns planned) | met: 1.82 to 2.82 ns slow, 0.77 to 1.33 ns fast | scripts/check_insertion_delay.py |
+| skew at the port registers, own figure | 0.5 ns | `func` 0.263 ns slow, 0.152 ns fast (46 port registers, `fr_ready_out` the furthest from the mean) | scripts/check_port_skew.py |
+| hold buffers | < 8% of cell area | 3.42% (1,926 cells, 31,282 um2; run 34: 3.86%) | scripts/layout_figures.tcl |
 | fail-record throughput | <= 2.0 cycles per record | 2.000 | bench `+test=workload` |
 | allocation step, not contended | <= 1,100 cycles | missed: a step with a list rebuild takes at most 7,978 cycles by the specification's derivation (section Step time), and the longest measured whole is 6,759 cycles (`review`, case refill_full_lists; 6,300 and 6,291 in `full_list` and `workload`, 7,765 in `rebuild_bound`); a step without a rebuild takes at most 363 cycles (row) or 1,089 (column) by the same derivation, and at most 1,070 in the bench's runs | sign-off goals (bench `step_cycles`); `make step-time` |
 | ingress latency, pad register to table write | <= 6 cycles | 6 edges for all 721 table writes (the RTL of commit 8c044d1, which the repairs leave on this path) | `make ingress-latency` |
 | cells | about 31,000 | 32,163 logic cells, 34,099 after synthesis with buffers and ties, 8,104 flip-flops (1.2: 31,867, 33,800, 8,069); sign-off size 2 of 2 | sign-off size check |
-| utilization, routed | 52% within one point | missed: 53.17% (920,226 um2 of cells, 1,735,332 um2 of macros, core 2,236 by 2,234 um; 1.2: 52.97%) | scripts/check_utilization.py |
+| utilization, routed | 52% within one point | met: 52.13% (914,146 um2 of cells, 1,735,332 um2 of macros, core 2,256.0 by 2,252.9 um; run 34: 53.17% in a core of 2,236 um) | scripts/check_utilization.py |
 | die | 2,976 um square (8.80 to 8.86 mm2) | 2,976 um square, 8,856,576 um2 | sign-off goals |
-| signal routing layers | Metal1 to Metal5 inside the pad ring | 0 of 45,256 routed signal nets above Metal5 | scripts/check_signal_layers.py |
+| signal routing layers | Metal1 to Metal5 inside the pad ring | 0 of 44,924 routed signal nets above Metal5 | scripts/check_signal_layers.py |
 | scan groups, flip-flops per chain | 24% to 26% each | 2,061, 1,992, 2,054 and 1,997 of 8,104 (25.4%, 24.6%, 25.3%, 24.6%) | scripts/scan_flush.py on the final netlist |
-| static IR drop per rail at 1.25 times the workload | < 2% | met: recount sweep 0.39% on `VDD` and `VSS`, scan shift 0.31% and 0.25%; BIST 0.45% on each as a figure (`make ir-drop` with the script of commit e786f49); sign-off ir 2 of 2 | scripts/ir_drop.py; sign-off ir |
+| static IR drop per rail at 1.25 times the workload | < 2% | met: recount sweep 0.39% on `VDD` and 0.38% on `VSS`, scan shift 0.18% and 0.20%; BIST 0.46% and 0.47% as a figure (runs/ir_and_hold.txt); sign-off ir 2 of 2 | scripts/ir_drop.py; sign-off ir |
 | scan flush through four chains, shift-capture-shift | passes | passes: chains of 2,061, 1,992, 2,054 and 1,997, every flop checked after the hand-over, the capture and the unload | scripts/scan_flush.py on the final netlist |
 | BIST on the netlist, clean and with an injected fault | passes, and the faulty macro alone fails | passes | scripts/bist_netlist.py on the final netlist |
 | no unknown control output after reset (Icarus, four states) | none | none in 3,261 checks | scripts/xcheck.py on the final netlist |
-| status byte with synchronizers that resolve an edge early or late | every byte a state that the core held | met: 0 bad bytes in six seeds, each about 2,823 polls with 8 to 10 frames across each region end, verdict and BIST end | `make status-crossing` |
+| status byte with synchronizers that resolve an edge early or late | every byte a state that the core held | met: 0 bad bytes in six seeds, 2,822 to 2,825 polls each, with 8 to 10 frames across each region end, verdict and BIST end | `make status-crossing` |
 | bench on the synthesized and final netlists | passes | passes, 24 of 24 runs | sign-off gatesim |
 | coverage of the RTL | 90% of lines and of branches | passes: 99.5% of lines and 99.2% of branches by the design's own bench | sign-off coverage |
-| mutants | 26 of 30, and 14 of 20 in control logic | missed in run 34: 25 of 30 (83.3%, 85% needed), 1 proved equivalent. With the bench of commit e786f49, `signoff run --only mutants`: `PASS mutants 2 of 2`, 26 of 30, 80.0% by the design's own bench alone; control 90.0% by the own bench | sign-off mutants |
-| DRC and LVS of the final GDS | no marker; every pin on its net | met: DRC 3 of 3, every deck to its end with density, in 8,895 s (1,016 markers inside the pad cells' black boxes, where a bond pad meets its I/O cell, not counted by the check); LVS 27 of 27 | sign-off drc and lvs |
-| full sign-off | SIGNOFF PASS | not met: `SIGNOFF FAIL windowpane_ra (not signed off): 27 passed; failed: mutants; open: goals; not applicable: frozen, rebuilt, levels, faults, record` | sign-off |
+| mutants | 26 of 30, and 14 of 20 in control logic | met: 26 of 30 (86.7%) with the extra bench, 1 proved equivalent, and 19 of 20 in control logic; 80.0% by the design's own bench alone, under the 85% that binds at a release (control 95.0%) | sign-off mutants |
+| DRC and LVS of the final GDS | no marker; every pin on its net | met: DRC 3 of 3, every deck to its end with density, in 10,343 s (1,016 markers inside the pad cells' black boxes, where a bond pad meets its I/O cell, not counted by the check); LVS 27 of 27 | sign-off drc and lvs |
+| full sign-off | SIGNOFF PASS | not met: `SIGNOFF OPEN windowpane_ra (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record` | sign-off |
 
 ## Tools
 
@@ -106,8 +107,8 @@ build/ is the output folder. A developer may link it to a cache folder, and a cl
 
 ## Hand-off views
 
-`make handoff` writes these from the final database (build/flow/6_final.odb, release 1.1), and `make handoff
-HANDOFF_DB=build/eco1/6_final.odb` from release 1.2's, as run 33 did. They are not committed.
+`make handoff` writes these from the final database (build/flow/6_final.odb, release 1.3 in run 35). They
+are not committed.
 
 | view | corner | file in build/handoff |
 |---|---|---|
@@ -154,38 +155,30 @@ step-end word of an uncontended step.
 
 ### Mutant survivors
 
-Each survivor of the design's own bench in run 30's draw was traced through the RTL; run 34's survivors are in Open items. The twelve bench runs were
-also run on sign-off's mutated flat netlist with each survivor on and with none, and a trace of the
-chip outputs and of every SRAM macro's functional pins was compared (a bound probe, not committed). Only mutant 10 changed
-a trace. Probes on the RTL in the same runs saw no clearing state with another status bit, no push onto a
-waiting entry of the column pass's queue in over 17,000 pushes, and no row list request during a serial write.
+The draw of runs 34 and 35 leaves survivors 2, 3, 7 and 17 of 30 and 110 of the control draw. Each was traced
+through the RTL, and a copy of the RTL that prints each one's trigger condition ran the twelve bench runs and the
+step-time case rows_packed_late (a probe under build/, not committed). None of them changes a pin:
 
-- Mutant 10 inverts bit 8 of `reads_left - 1` in wp_row_rank. After an odd number of grants the count is 256
-  too high, so a pass over an odd number of rows goes on reading from its first slot until its last word is
-  used. The extra reads show only at the row list macro's pins. The row list rule of the extra bench catches it
-  in both of that bench's runs, and it fails 10 of the 12 runs when compiled into the whole bench.
-- Mutant 3 drops `!status[3]` from the ready bit of the SPI status byte. Clearing is high only in the states
-  S_CLEAR_START and S_CLEAR, whose decode keeps idle, analysis and BIST low. Region open is cleared by the region
-  end that starts the analysis, and BIST arm goes back to idle on a region start, so it is low in the clear pass
-  too. The term never decides the bit.
-- Mutant 7 holds `active` of recount slice 1 at 1. The bundle valid, the OR of the four `active` bits, is used
-  only ANDed with a lane enable, and each `active` is the OR of its slice's lane enables, registered at the same
-  edge. It is a redundant enable.
-- Mutant 16 loads one entry of the wp_list_stream queue at every push. Pushes come only in the column pass, which
-  starts once the counters are idle and then gets a counter read in every cycle, because `stream_ready` needs only
-  empty update stages, no clear and no build scan. Each entry is popped at the edge after its push, so no push
-  meets a waiting entry.
-- Mutant 108 lets a row list read be granted during a serial list write. The serial writes of the second build
-  pass end at most four cycles after the last word's tag write, and the row pass makes its first request in the
-  fifth (build end, rank start, pass start, pass set-up), so a request never meets a serial write. The steps run
-  reaches that bound, with a first request in the cycle after a serial write.
+- Mutant 2 sets bit 2 of the running tag sum in lane 2 of wp_list_build's unrolled loop, whose result feeds only
+  a compare with zero. With the sum at 30 or below the change can only turn 1 into 5, and neither is zero. The same
+  change on lane 3, which carries the tag to the next word, fails the runs full_list, review and workload.
+- Mutant 3 drops `!status[3]` from the ready bit of the status byte. Idle, analysis, clearing and BIST are decodes
+  of one state register, so they never meet, and region open cannot be set during the clear pass.
+- Mutant 7 holds `active` of recount slice 1 at 1. The bundle valid is used only ANDed with a lane enable, and each
+  lane enable implies its slice's `active`.
+- Mutant 17 loads one entry of the wp_list_stream queue at every push. Only the column pass pushes, and it runs
+  only while the column counter pair is idle, so the queue holds one entry at most and pops it at the next edge.
+- Mutant 110 grants a row list read during a serial list write. Serial writes come only in the second build pass,
+  whose last word is written at least one cycle before the row pass's first read.
 
-In test mode every macro reads zeros, so no line is listed, no update is queued and these arguments still hold.
-The own bench therefore stays at 25 of 30 when mutant 2 is proved equivalent and 24 when its proof is undecided,
-because the one survivor with an effect shows only at a macro's pins, which that bench may not watch. With the
-extra bench the check reads 27 of 30 when mutant 2 is proved equivalent (run 27, lost before it ended) and 26
-when its proof is undecided (run 28), against the 26 that the check needs. Run 30 read 26 of 30 with one mutant
-proved equivalent, and the own bench alone 24 of 30.
+The probe saw no trigger condition of 3, 7, 17 and 110 in any run. The check's own proof does not settle them on
+this design, so they stay survivors. Mutants 11 (row list reads after the last slot, which nothing uses) and 26
+(the clock edge of scan group 2 in test mode) are caught only by the extra bench, whose rules watch the row list
+macro and the clock roots. The design's own bench therefore catches 24 of 30, 80%, under the 85% that binds at a
+release. Control mutant 104 (a bit of the list build's own must-repair count) is caught by a region of the run
+rebuild_bound with 384 must-repair rows at a rebuild: the mutant's first pass pushes rows that the full list
+refuses, and the rebuild takes 6,791 cycles against the 6,695 that the specification's section Step time gives
+that map.
 
 Since commit 9da698e the read data registers of the SRAMs take zeros in test mode, so the bench's test_modes run
 checks the port rules of capture mode (records taken in their slots after the clear pass, `fr_ready` low after a
@@ -198,23 +191,20 @@ flush miss of runs 17 to 22 as its reason, and the column maxima control on grou
 of run 28. Release 1.3's frame arming, status snapshot and list build pass have the bench runs reset_in_frame,
 status_coherent and rebuild_bound as theirs, each of which fails on the RTL before the change (run 34).
 
-What was run for release 1.3 (run 34):
+What was run for release 1.3 (run 35):
 
-- `make finish THREADS=8` in the working checkout, then `make signoff THREADS=8 SIGNOFF_ARGS=--record` in a clean
-  clone of commit 9323154 whose build/ linked to that build folder; every stage's stamp matched, so nothing was
-  built again. It ran `signoff run signoff/windowpane_ra.toml -j 8 --record` beside `make layout-checks`, `make
-  spi-inputs` on the final database and its extraction, `make step-time`, `make status-crossing`, and `make
-  ir-drop`, `make scan-flush`, `make bist-netlist` and `make xcheck` on the final netlist. runs/signoff.csv holds
-  its figures. Its `make ir-drop` was stopped after over an hour compiling the netlist bench at -Os, so it ran
-  again in the working checkout with the split build of commit e786f49 (the figures above); runs/ir_and_hold.txt
-  was not rewritten and is still release 1.2's. A first start of the same run failed the crossings check on an
-  entry that named the old frame reset; the entry was mended (commit 9323154) and the run started again.
-- On commit e786f49 (the bench's exact first slot after a chip reset): `signoff run --only mutants` (PASS, 26 of
-  30) and `signoff run --only bench,coverage,gatesim` (PASS, 18, 3 and 24 items).
-- On the same final database: `make handoff`, `make pinout`, runs/layout.png and runs/placement.png, and `make
-  ingress-latency` on the RTL.
+- `make finish THREADS=8` in the working checkout from the synthesized netlist of run 34 (same RTL and synthesis
+  script), then `make signoff THREADS=8 SIGNOFF_ARGS=--record` in a clean clone of commit 43b0183 whose build/
+  linked to that build folder; every stage's stamp matched, so nothing was built again. It ran `signoff run
+  signoff/windowpane_ra.toml -j 8 --record` beside `make layout-checks`, `make spi-inputs` on the final database
+  and its extraction, `make step-time`, `make status-crossing`, and `make ir-drop` (which wrote
+  runs/ir_and_hold.txt and the IR maps), `make scan-flush`, `make bist-netlist` and `make xcheck` on the final
+  netlist. runs/signoff.csv holds its figures.
+- `make check-floorplan` and `make check-floorplan-bad` on the new global placement.
+- On the same final database: `make handoff`, `make pinout`, runs/layout.png and runs/placement.png.
+- `make ingress-latency` was not run again: the RTL on that path is the same as in run 34 (6 edges).
 - Not run: `make signoff` from an empty build folder, `signoff run --release`, and the `-bad` targets of the own
-  checks on this database other than `make spi-inputs-bad` (on a global placement of the same RTL).
+  checks on this database other than `make check-floorplan-bad`.
 
 Earlier releases' runs are described in the READMEs of their commits (25fbb1a for release 1.2, f067a14 for 1.1).
 
@@ -223,31 +213,25 @@ Earlier releases' runs are described in the READMEs of their commits (25fbb1a fo
 Release 1.3 is not signed off. The first two items stand in signoff/pending with their figures and causes.
 
 - The allocation step that includes a list rebuild takes up to 7,978 cycles by the specification's derivation
-  (section Step time) against 1,100; the longest measured whole is 6,759 cycles (run 34, bench run `review`), and
-  `make step-time` fails on the three steps with a rebuild in its cases. A rebuild reads every row counter word
-  twice, and happens only when a list is incomplete and runs out of candidates. Three attempts have missed: the
-  ranking by held maxima (design review S2), which removed the refill pass but not the rebuild, and two more ways
-  judged in the reference model (run 25), lists of the best lines with an exact histogram and a rebuild made ahead
-  in the counters' free cycles. `WHOLE_STEP` lets the test head read the longest whole step of a region.
-- The routed design fills 53.17% of the core, against 52% within one point (release 1.2: 52.97%). The cells grew
-  by 9,700 um2, half of it hold buffers. The floorplan keeps the 2,236 um core and checks it with a growth of 1.21
-  that this layout exceeded; a larger core or fewer hold buffers needs a new layout.
+  (section Step time) against 1,100; the longest measured whole is 6,759 cycles (bench run `review`, runs 34 and
+  35), and `make step-time` fails on the three steps with a rebuild in its cases. A rebuild reads every row counter
+  word twice, and happens only when a list is incomplete and runs out of candidates. Three attempts have missed:
+  the ranking by held maxima (design review S2), which removed the refill pass but not the rebuild, and two more
+  ways judged in the reference model (run 25), lists of the best lines with an exact histogram and a rebuild made
+  ahead in the counters' free cycles. `WHOLE_STEP` lets the test head read the longest whole step of a region.
 - The ranking passes its lists one entry a cycle where the specification's sizing plans 32.
-- The mutants check failed in run 34: 25 of 30 caught, 1 proved equivalent, against 85%; the design's own bench
-  alone caught 76.7%. Survivors: 2 (a tag bit of the list build's second pass), 3 (the clearing term of the
-  status byte's ready bit, which never decides the bit), 7 (a redundant recount enable), 17 (a list stream queue
-  load that never meets a waiting entry) and 25 (the chip reset synchronizer's second stage on an inverted clock,
-  which moves the first slot after a reset one edge early). The bench now holds that slot to the specification's
-  1,032nd edge (commit e786f49), and `signoff run --only mutants` on that commit passes (26 of 30, 80.0% by the
-  design's own bench alone, under a release's bar) with survivors 2, 3, 7 and 17. In the control draw 104 (a bit of the list build's own must-repair count, which
-  matters only with more than 64 must-repair rows) and 110 survived, and the draw passed.
-- The worst setup slack is +0.0279 ns (run 34), where release 1.2's ECO rounds had reached +0.1507 ns on release
-  1.1's database. The flow's post-route rounds stop at zero slack.
+- The design's own bench catches 24 of 30 mutants (80.0%, run 35), under the 85% that binds at a release.
+  Survivors 2, 3, 7 and 17 change no pin (section Mutant survivors), and 11 and 26 are caught only by the extra
+  bench. The mutants check passes with the extra bench, 26 of 30.
+- The worst setup slack is +0.0693 ns (run 35). The flow's post-route rounds stop at zero slack.
 - After a chip reset inside an SPI frame, `spi_cs_n` must be high for at least 20 ns with `fr_clk` running (interface
   specification, section Colliding requests) before the next frame is taken. `frame_armed`
   samples `spi_cs_n` without a synchronizer; a late value can only meet a fall of `spi_cs_n` with `spi_sclk` low,
   and after a gap under one core cycle a slowly settling value could reach the first `spi_sclk` edge, since the
   constraints let `spi_cs_n` fall only 4 ns before it. The crossings check takes these entries on their reasons.
+- The comment above the die-area goal in signoff/windowpane_ra.limits.toml, which holds the specification's
+  limits and is kept as issued, still speaks of a 2,236 um core inside a 370 um ring. The goal itself (a die of
+  8.80 to 8.86 mm2) holds, with a 2,256 um core inside a 360 um ring (the specification, section Area).
 - The bench's test_modes run pulses `rst_n` in capture, which the specification's scan procedure does not use.
 - The GDS files carry the time they were written, so a rebuilt GDS differs from the last in its checksum; the
   databases repeat byte for byte at a fixed thread count.
