@@ -232,6 +232,9 @@ Release 1.3 is not signed off. The first two items stand in signoff/pending with
 - The comment above the die-area goal in signoff/windowpane_ra.limits.toml, which holds the specification's
   limits and is kept as issued, still speaks of a 2,236 um core inside a 370 um ring. The goal itself (a die of
   8.80 to 8.86 mm2) holds, with a 2,256 um core inside a 360 um ring (the specification, section Area).
+- The twelve bench runs stay under the sign-off command's 40 s advice in run 35's sign-off (no note), but read
+  57 s together in a `.ci/run` of commit 48ef10d with an empty HOME, which makes gatesim and mutants slow there
+  (`ci: 8 passed, 0 failed`).
 - The bench's test_modes run pulses `rst_n` in capture, which the specification's scan procedure does not use.
 - The GDS files carry the time they were written, so a rebuilt GDS differs from the last in its checksum; the
   databases repeat byte for byte at a fixed thread count.
