@@ -291,7 +291,7 @@ Colliding requests
    * - chip reset inside an SPI frame, with ``spi_cs_n`` low until after ``rst_n`` rises
      - the rest of the frame is ignored: nothing is written, no read reaches the core, and ``spi_miso`` stays low until ``spi_cs_n`` has risen and fallen again
    * - SPI frame after a chip reset inside the frame before it
-     - taken if ``spi_cs_n`` was high for at least 20 ns between the two frames with ``fr_clk`` running; after a shorter gap the whole frame may be ignored as well, but it is not taken from a bit in its middle
+     - taken if ``spi_cs_n`` was high for at least 20 ns between the two frames with ``fr_clk`` running; after a shorter gap the frame may be lost or taken wrongly
    * - SPI frame that starts as ``rst_n`` rises, with ``spi_cs_n`` high during the reset
      - taken whole; the status byte has ready low
    * - status byte read while the core changes state (region end, verdict, end of BIST)

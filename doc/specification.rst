@@ -686,8 +686,9 @@ Only a fall of ``spi_cs_n`` releases the frame reset. The release is enabled by 
 ``fr_clk`` edge that sees ``spi_cs_n`` high. When ``rst_n`` falls inside a frame, the frame logic stays in reset
 for the rest of that frame, even after ``rst_n`` rises, so no bit of it is taken as the start of a new frame.
 When ``spi_cs_n`` is high during a chip reset, ``frame_armed`` stays set, and a frame that starts as ``rst_n``
-rises is taken whole. ``frame_armed`` samples ``spi_cs_n`` without a synchronizer. A late or metastable value
-can only meet a fall of ``spi_cs_n``, while ``spi_sclk`` is low and every frame flip-flop holds its reset value.
+rises is taken whole. ``frame_armed`` samples ``spi_cs_n`` without a synchronizer. After a gap of at least 20 ns
+(interface specification, section Colliding requests), a late or metastable value can only meet a fall of
+``spi_cs_n``, while ``spi_sclk`` is low and every frame flip-flop holds its reset value.
 
 While the core domain is in reset or clearing, ``fr_ready`` is low, the result port is idle, and an SPI read
 returns a status byte with the ready bit low.
@@ -1203,9 +1204,12 @@ its commit names that reason. These changes followed:
 - the netlist scan flush miss of runs 17 to 22 led to read data registers that take zeros in test mode (commit
   9da698e);
 - the chains of run 28, which held 1,703, 1,954, 2,388 and 1,997 flip-flops (group 2 at 29.7% against the 24%
-  to 26% of the section Scan), led to the column maxima control on group 0 (release 1.1).
+  to 26% of the section Scan), led to the column maxima control on group 0 (release 1.1);
+- ECO 1 (section ECO 1) went into the sources, and the bench runs reset_in_frame, status_coherent and
+  rebuild_bound, which fail on the RTL before the change (run 34), led to the frame arming of a chip reset inside
+  an SPI frame, the status byte snapshot and the list build's first pass (release 1.3).
 
-The RTL of release 1.1 is the one now frozen.
+The RTL of release 1.3 is the one now frozen.
 
 ECO 1: whole-step register
 --------------------------
@@ -1213,9 +1217,9 @@ ECO 1: whole-step register
 Release 1.2 is release 1.1 with one functional change, made on the routed database of release 1.1. The test
 head budgets each region's analysis time from the register port. ``LAST_STEP``, ``MAX_STEP`` and the cycle field
 of the step-end word leave out the list rebuild, which is the part of a step that misses the 1,100 cycles of the
-section Step time, so release 1.2 adds a read-only register ``WHOLE_STEP`` at address 0x0F. The RTL and flow of release 1.1
-stay as they are and still build its database. The change is a patch to a copy of the RTL and an ECO script on
-that database.
+section Step time, so release 1.2 adds a read-only register ``WHOLE_STEP`` at address 0x0F. Release 1.2 applied
+the change as a patch to a copy of the RTL and an ECO script on release 1.1's database. The sources hold it from
+release 1.3.
 
 Function
 ~~~~~~~~

@@ -185,7 +185,7 @@ checks the port rules of capture mode (records taken in their slots after the cl
 region end, the forwarded clocks still while `scan_en` changes) and no verdict there. It pulses `rst_n` in
 capture to end a region's analysis, which the specification's scan procedure does not use.
 
-The RTL is frozen at release 1.1 (the specification, section RTL freeze). From then on an RTL change needs a
+The RTL is frozen at release 1.3 (the specification, section RTL freeze). From then on an RTL change needs a
 reason from a report, a review finding or a failing test. The read-data change of 9da698e has the netlist scan
 flush miss of runs 17 to 22 as its reason, and the column maxima control on group 0 (bb229cc) the chain lengths
 of run 28. Release 1.3's frame arming, status snapshot and list build pass have the bench runs reset_in_frame,
@@ -225,10 +225,11 @@ Release 1.3 is not signed off. The first two items stand in signoff/pending with
   bench. The mutants check passes with the extra bench, 26 of 30.
 - The worst setup slack is +0.0693 ns (run 35). The flow's post-route rounds stop at zero slack.
 - After a chip reset inside an SPI frame, `spi_cs_n` must be high for at least 20 ns with `fr_clk` running (interface
-  specification, section Colliding requests) before the next frame is taken. `frame_armed`
-  samples `spi_cs_n` without a synchronizer; a late value can only meet a fall of `spi_cs_n` with `spi_sclk` low,
-  and after a gap under one core cycle a slowly settling value could reach the first `spi_sclk` edge, since the
-  constraints let `spi_cs_n` fall only 4 ns before it. The crossings check takes these entries on their reasons.
+  specification, section Colliding requests) before the next frame is taken; after a shorter gap the frame may be
+  lost or taken wrongly. `frame_armed` samples `spi_cs_n` without a synchronizer; after a gap under one core cycle
+  a slowly settling value could reach the first `spi_sclk` edge, since the constraints let `spi_cs_n` fall only
+  4 ns before it. The crossings check takes these entries on their reasons, which, like the comment on `spi_cs_n`
+  in the constraints, leave out the gap under 20 ns; both are kept as run 35 used them.
 - The comment above the die-area goal in signoff/windowpane_ra.limits.toml, which holds the specification's
   limits and is kept as issued, still speaks of a 2,236 um core inside a 370 um ring. The goal itself (a die of
   8.80 to 8.86 mm2) holds, with a 2,256 um core inside a 360 um ring (the specification, section Area).
