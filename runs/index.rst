@@ -448,3 +448,13 @@ um2. Utilization is cells and macros over the core.
      - 0 router; sign-off DRC 3 of 3
      - 914,146
      - 52.13%
+   * - release 1.3 rebuilt from an empty build folder, final database as run 35's (:doc:`36_release_1_3_from_empty`)
+     - efe1e7f (design of 43b0183)
+     - GDS and full sign-off: SIGNOFF OPEN, 29 passed, goals open on the step goal; own checks pass but step-time
+     - +0.0693 func and bist (sign-off)
+     - 0 (sign-off)
+     - +0.0006 fast (sign-off)
+     - 0
+     - 0 router; sign-off DRC 3 of 3
+     - 914,146
+     - 52.13%

@@ -37,7 +37,7 @@ databases repeat byte for byte at a fixed count.
 | 1.0 | 69ca214 | run 24; run 28 at cc9acc0 rebuilt its final database byte for byte | run 24: `SIGNOFF FAIL`, on mutants alone; run 28: `SIGNOFF PASS`, with a step figure that left out the rebuild |
 | 1.1 | f067a14 | run 30; run 33 rebuilt its final database byte for byte | run 30: `SIGNOFF OPEN windowpane_ra (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record`; run 33: the same |
 | 1.2 (1.1 with ECO 1) | b95abd6 | run 33 (A: sign-off in the working checkout; B: make signoff from a clean checkout, whose ECO level ran out of memory) | run 33 A: `SIGNOFF OPEN windowpane_ra_eco1 (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record` |
-| 1.3 | 43b0183 | run 35 (run 34 at 9323154 was its first layout, with 53.17% utilization) | run 35: `SIGNOFF OPEN windowpane_ra (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record`; run 34: `SIGNOFF FAIL windowpane_ra (not signed off): 27 passed; failed: mutants; open: goals; not applicable: frozen, rebuilt, levels, faults, record` |
+| 1.3 | 43b0183 | run 35 (run 34 at 9323154 was its first layout, with 53.17% utilization); run 36 rebuilt its final database byte for byte from an empty build folder | run 35: `SIGNOFF OPEN windowpane_ra (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record`; run 36: `SIGNOFF OPEN windowpane_ra (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults`; run 34: `SIGNOFF FAIL windowpane_ra (not signed off): 27 passed; failed: mutants; open: goals; not applicable: frozen, rebuilt, levels, faults, record` |
 
 <img src="runs/layout.png" alt="routed layout of release 1.3" width="360">
 
@@ -203,8 +203,12 @@ What was run for release 1.3 (run 35):
 - `make check-floorplan` and `make check-floorplan-bad` on the new global placement.
 - On the same final database: `make handoff`, `make pinout`, runs/layout.png and runs/placement.png.
 - `make ingress-latency` was not run again: the RTL on that path is the same as in run 34 (6 edges).
-- Not run: `make signoff` from an empty build folder, `signoff run --release`, and the `-bad` targets of the own
-  checks on this database other than `make check-floorplan-bad`.
+- Not run in run 35: `make signoff` from an empty build folder, `signoff run --release`, and the `-bad` targets of
+  the own checks on this database other than `make check-floorplan-bad`.
+- Run 36 (runs/36_release_1_3_from_empty.rst): `make signoff THREADS=8` in a clean clone of commit efe1e7f (the
+  design, flow and sign-off configuration of 43b0183) with an empty build folder. Every stage ran, and the final
+  database has run 35's sha256 (59be69d33b6c). The sign-off command gave the verdict in the table above, with the
+  record item passing against runs/signoff.csv, and the own checks gave run 35's figures (step-time FAIL as listed).
 
 Earlier releases' runs are described in the READMEs of their commits (25fbb1a for release 1.2, f067a14 for 1.1).
 
@@ -239,5 +243,4 @@ Release 1.3 is not signed off. The first two items stand in signoff/pending with
 - The bench's test_modes run pulses `rst_n` in capture, which the specification's scan procedure does not use.
 - The GDS files carry the time they were written, so a rebuilt GDS differs from the last in its checksum; the
   databases repeat byte for byte at a fixed thread count.
-- Not run: `make signoff` from an empty build folder for release 1.3, and `signoff run --release`, since the mutant
-  bar of a release is unmet.
+- Not run: `signoff run --release`, since the mutant bar of a release is unmet.
