@@ -6,9 +6,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # The ring on TopMetal1 and TopMetal2 joins the six VDD and six VSS pads. The mesh crosses the core on both top
-# metals and drops straight to the Metal1 rails.
+# metals and drops straight to the Metal1 rails. The ring's wires are 10 um wide and run the whole edge, so on
+# TopMetal2 (north and south) they keep 5 um apart, the kit's TM2.bR space for lines wider than 5 um over a run of
+# more than 50 um. TopMetal1 (east and west) has no such rule and keeps 4 um.
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {10.0 10.0} -spacings {4.0 4.0} \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {10.0 10.0} -spacings {4.0 5.0} \
     -core_offsets {6.0 6.0} -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
