@@ -283,6 +283,7 @@ signoff: $(BUILD)/6_final.gds
 	$(MAKE) spi-inputs SPI_DB=$(BUILD)/6_final.odb SPI_SPEF=$(BUILD)/6_final.spef || status=1; \
 	$(MAKE) step-time || status=1; \
 	$(MAKE) status-crossing || status=1; \
+	$(MAKE) topmetal2-rule || status=1; \
 	for check in ir-drop scan-flush bist-netlist xcheck; do \
 	    $(MAKE) $$check NETLIST_DB=$(BUILD)/6_final.odb IR_SPEF=$(BUILD)/6_final.spef IR_EXCERPT=runs/ir_and_hold.txt \
 	        || status=1; \
@@ -322,6 +323,34 @@ spi-inputs-bad:
 	if [ $$status -ne 1 ]; then echo "check_spi_inputs gave exit $$status on the rising-edge constraints, not a miss"; \
 	    exit 1; fi
 	echo "check_spi_inputs failed on the rising-edge constraints, as it must"
+
+# TOPMETAL2 SPACE BESIDE WIDE LINES
+# rules/topmetal2_wide_space.drc checks the kit's recommended rule TM2.bR, which the sign-off command's DRC does not
+# run; the sign-off configuration runs the same script as an own deck. Here it runs alone on a GDS that is read and
+# never remade. The bad run draws five cases (tests/cases/topmetal2/draw.py): the one with two 10 um lines 4 um apart
+# over 100 um must fail, and the four that keep the rule must pass. A report that is missing or lacks the rule fails.
+TOPMETAL2_GDS ?= $(BUILD)/6_final.gds
+TOPMETAL2_TOP ?= $(DESIGN_TOP)
+TOPMETAL2_DIR ?= $(BUILD)/topmetal2
+TOPMETAL2_DRC = rm -f $(3); klayout -b -r rules/topmetal2_wide_space.drc -rd input=$(abspath $(1)) -rd top_cell=$(2) \
+    -rd report=$(abspath $(3)) > $(3:.lyrdb=.log) 2>&1
+.PHONY: topmetal2-rule topmetal2-rule-bad
+topmetal2-rule:
+	mkdir -p $(TOPMETAL2_DIR)
+	$(call TOPMETAL2_DRC,$(TOPMETAL2_GDS),$(TOPMETAL2_TOP),$(TOPMETAL2_DIR)/design.lyrdb)
+	python3 scripts/count_markers.py $(TOPMETAL2_DIR)/design.lyrdb TM2.bR --none
+
+topmetal2-rule-bad:
+	mkdir -p $(TOPMETAL2_DIR)/cases
+	python3 tests/cases/topmetal2/draw.py $(TOPMETAL2_DIR)/cases
+	$(call TOPMETAL2_DRC,$(TOPMETAL2_DIR)/cases/bad_ring_4um.gds,case,$(TOPMETAL2_DIR)/cases/bad_ring_4um.lyrdb)
+	if python3 scripts/count_markers.py $(TOPMETAL2_DIR)/cases/bad_ring_4um.lyrdb TM2.bR --none; then \
+	    echo "topmetal2 rule passed bad_ring_4um"; exit 1; fi
+	echo "topmetal2 rule failed on bad_ring_4um, as it must"
+	for case in good_ring_5um good_narrow_4um good_short_run good_inductor; do \
+	    $(call TOPMETAL2_DRC,$(TOPMETAL2_DIR)/cases/$$case.gds,case,$(TOPMETAL2_DIR)/cases/$$case.lyrdb) && \
+	    python3 scripts/count_markers.py $(TOPMETAL2_DIR)/cases/$$case.lyrdb TM2.bR --none || exit 1; \
+	done
 
 clean-flow:
 	rm -rf $(BUILD)

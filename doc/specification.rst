@@ -1118,9 +1118,12 @@ and 19,000 other cells at 11 um2, plus 15% for the clock tree, repair and hold),
 and, with a ring of 370 um, a die of about 2.89 mm. Scan, the clock tree and repair made the cells larger,
 and the outline was fixed from the routed design at a die of 2,976 um square.
 
-The ring is 360 um: seal ring 70, bond pad 70, pad cell 180 and supply ring 40. The supply ring takes
-30 um from the core edge (two 10 um rings 4 um apart, 6 um from the core), and 10 um keep it clear of the
-pad cells. The core is then 2,256 um square (5.09 mm2), and at 52% it holds 2.647 mm2 of macros and cells,
+The ring is 360 um: seal ring 70, bond pad 70, pad cell 180 and supply ring 40. The supply ring is two 10 um
+rings, 6 um from the core. On the north and south edges they run on TopMetal2 and keep 5 um apart, the kit's
+space beside TopMetal2 lines wider than 5 um over a run of more than 50 um (rule TM2.bR), so they take 31 um from
+the edge of the core's rows, which leaves 11.9 um (south) and 9.2 um (north) clear of the pad cells, since the
+rows fill 2,252.9 um of the core's 2,256 um height. On the east and west edges they run on TopMetal1, which has no
+such rule, 4 um apart, and take 30 um, with 10 um clear. The core is then 2,256 um square (5.09 mm2), and at 52% it holds 2.647 mm2 of macros and cells,
 so 0.912 mm2 of routed standard cells.
 
 The floorplan stage estimates the routed cells as the synthesized cells, with the area that scan adds to each

@@ -37,8 +37,9 @@ if {$estimate < $utilization_low || $estimate > $utilization_high} {
 }
 
 # A pad ring of 360 um on each side: seal ring 70, bond pad 70, pad cell 180 and core supply ring 40. The
-# supply ring itself takes 30 um from the core edge on the east and west and 31 um on the north and south
-# (flow/pdn.tcl), so 10 or 9 um stay clear of the pad cells.
+# supply ring itself takes 30 um from the core edge on the east and west, leaving 10 um clear of the pad cells,
+# and 31 um from the edge of the rows on the north and south (flow/pdn.tcl). The rows fill 2,252.9 um of the core's
+# height, so 11.9 um stay clear on the south and 9.2 um on the north.
 set ring 360.0
 set die_side [expr {$core_side + 2 * $ring}]
 puts [format "Floorplan: cells %.0f um2 (%d flip-flops, scan adds %.0f), macros %.0f um2, core %.0f um, die %.0f um, %.1f%% expected" \

@@ -39,6 +39,7 @@ step flow make ci-flow THREADS="$THREADS"
 step floorplan-bad make check-floorplan-bad THREADS="$THREADS"
 step spi-inputs make spi-inputs THREADS="$THREADS"
 step spi-inputs-bad make spi-inputs-bad THREADS="$THREADS"
+step topmetal2-bad make topmetal2-rule-bad
 
 echo "=== signoff: --only lock,design,bench,coverage,mutants"
 if wait "$signoff_pid"; then

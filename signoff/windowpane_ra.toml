@@ -11,6 +11,13 @@ synth = "$flow/1_synth.v"
 odb = "$flow/6_final.odb"
 gds = "$flow/6_final.gds"
 
+# OWN DECK
+# The kit's recommended rule TM2.bR (TopMetal2 space beside lines wider than 5 um over a run of more than 50 um)
+# is not among the rules that drc runs, so rules/topmetal2_wide_space.drc checks it; make topmetal2-rule-bad shows
+# that the script fails on a drawn case that breaks the rule.
+[decks]
+own = ["rules/topmetal2_wide_space.drc"]
+
 # CLOCK ROOTS AND ROW LIST READS
 # No pin carries the roots of scan groups 2 and 3, so a copy of the bench binds a rule to the five clock roots
 # and holds each to its clock in func, shift, capture and bist. It also binds a rule to the row list macro, since

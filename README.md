@@ -62,7 +62,8 @@ brackets where it bears on the change; release 1.2's table is in the README of c
 | hold buffers | < 8% of cell area | 3.42% (1,926 cells, 31,282 um2; run 34: 3.86%) | scripts/layout_figures.tcl |
 | fail-record throughput | <= 2.0 cycles per record | 2.000 | bench `+test=workload` |
 | allocation step, not contended | <= 1,100 cycles | missed: a step with a list rebuild takes at most 7,978 cycles by the specification's derivation (section Step time), and the longest measured whole is 6,759 cycles (`review`, case refill_full_lists; 6,300 and 6,291 in `full_list` and `workload`, 7,765 in `rebuild_bound`); a step without a rebuild takes at most 363 cycles (row) or 1,089 (column) by the same derivation, and at most 1,070 in the bench's runs | sign-off goals (bench `step_cycles`); `make step-time` |
-| ingress latency, pad register to table write | <= 6 cycles | 6 edges for all 721 table writes (the RTL of commit 8c044d1, which the repairs leave on this path) | `make ingress-latency` |
+| ingress latency, pad register to table write | <= 6 cycles | 6 edges for all 721 table writes (the RTL of commit 8c044d1, which the repairs leave on this path) | `make topmetal2-rule` | the kit's recommended rule TM2.bR (TopMetal2 space beside lines wider than 5 um over a run of more than 50 um), which the sign-off command's DRC does not run, by rules/topmetal2_wide_space.drc on the final GDS (`TOPMETAL2_GDS`); the sign-off configuration runs the same script as an own deck. `make topmetal2-rule-bad` draws five cases and must fail on the one that breaks the rule and pass on the four that keep it |
+| `make ingress-latency` |
 | cells | about 31,000 | 32,163 logic cells, 34,099 after synthesis with buffers and ties, 8,104 flip-flops (1.2: 31,867, 33,800, 8,069); sign-off size 2 of 2 | sign-off size check |
 | utilization, routed | 52% within one point | met: 52.13% (914,146 um2 of cells, 1,735,332 um2 of macros, core 2,256.0 by 2,252.9 um; run 34: 53.17% in a core of 2,236 um) | scripts/check_utilization.py |
 | die | 2,976 um square (8.80 to 8.86 mm2) | 2,976 um square, 8,856,576 um2 | sign-off goals |
@@ -90,7 +91,7 @@ with the OpenROAD flow platform files at `$FLOW_HOME/platforms/ihp-sg13g2` (read
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the ingress latency test and its bad case, the flow through global placement with the floorplan check and `signoff run --early`, the floorplan check's bad case, and the SPI input check and its bad case on the placed database; ends with one line `ci: N passed, N failed` |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the ingress latency test and its bad case, the flow through global placement with the floorplan check and `signoff run --early`, the floorplan check's bad case, the SPI input check and its bad case on the placed database, and the TopMetal2 rule's bad cases; ends with one line `ci: N passed, N failed` |
 | `scripts/tree_trial.sh PLACED_ODB OUT [CTS_SETTING=value ...]` | a clock-tree trial on a placed database: insertion, port skew and clock-pin slew on placement estimates |
 | `make finish` | synthesis, floorplan, power grid, placement, clock tree, routing, the post-route ECO, fill, extraction and GDS, in build/flow (`BUILD=` another folder, `THREADS=` the thread count) |
 | `make signoff` | the design from a clean checkout to GDS, then `signoff run` on signoff/windowpane_ra.toml (with `SIGNOFF_ARGS`, such as `--record`), beside the project's own checks on the final database and netlist |
@@ -134,6 +135,7 @@ the Windowpane-RA pinout gives every pad.
 | flow/ | OpenROAD Tcl stages and Python-on-OpenDB scripts, synthesis to GDS and hand-off views |
 | eco/ | the ECO stages of release 1.2 (Tcl and Python on OpenDB) and, in eco/eco1, the RTL and test patches of ECO 1, which the sources now hold; outside the build and CI, they run at commit 25fbb1a |
 | scripts/ | the project's own checks: floorplan, scan flush, BIST and four-state netlist runs, insertion delay, hold buffers, utilization, port skew, signal layers, IR drop, pinout |
+| rules/ | the own KLayout deck that the sign-off configuration adds to the kit's DRC |
 | signoff/ | the sign-off configuration, the settings it shares with the configuration of ECO 1 (release 1.2, run at commit 25fbb1a), the specification's limits and the pending list |
 | doc/ | specification, interface, design review, pinout and integration notes |
 | runs/ | the run table and a record of each run that decided something |
