@@ -15,7 +15,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 STAMP := python3 flow/stamp.py
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan pdn place cts route eco finish picture layout-picture check-floorplan check-floorplan-bad early ci-flow \
+.PHONY: all synth floorplan pdn place cts route eco finish picture layout-picture ring-picture check-floorplan check-floorplan-bad early ci-flow \
         layout-checks layout-checks-bad signoff clean-flow FORCE
 all: finish
 
@@ -184,6 +184,11 @@ picture: $(BUILD)/4_place.odb
 
 layout-picture: $(BUILD)/6_final.gds
 	klayout -zz -r flow/layout_picture.py -rd layout=$< -rd picture=runs/layout.png
+
+# The supply ring at the middle of the south edge, TopMetal1 and TopMetal2 only: the VDD pad's strap and the two ring
+# wires 5 um apart on TopMetal2.
+ring-picture: $(BUILD)/6_final.gds
+	klayout -zz -r flow/layout_picture.py -rd layout=$< -rd picture=runs/ring_south.png -rd box=1420,300,1560,380
 
 # PINOUT
 # doc/pinout.rst is written by scripts/pinout.py from the final database, which is read and never remade here. The
