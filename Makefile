@@ -330,10 +330,11 @@ spi-inputs-bad:
 	echo "check_spi_inputs failed on the rising-edge constraints, as it must"
 
 # TOPMETAL2 SPACE BESIDE WIDE LINES
-# rules/topmetal2_wide_space.drc checks the kit's recommended rule TM2.bR, which the sign-off command's DRC does not
-# run; the sign-off configuration runs the same script as an own deck. Here it runs alone on a GDS that is read and
-# never remade. The bad run draws five cases (tests/cases/topmetal2/draw.py): the one with two 10 um lines 4 um apart
-# over 100 um must fail, and the four that keep the rule must pass. A report that is missing or lacks the rule fails.
+# rules/topmetal2_wide_space.drc checks the kit's rule TM2.bR, which the kit's deck, as the sign-off command runs it,
+# did not find on release 1.3's supply ring; the sign-off configuration runs the same script as an own deck. Here it
+# runs alone on a GDS that is read and never remade. The bad run draws five cases (tests/cases/topmetal2/draw.py):
+# the one with two 10 um lines 4 um apart over 100 um must fail, and the four that keep the rule must pass. A report
+# that is missing or lacks the rule fails.
 TOPMETAL2_GDS ?= $(BUILD)/6_final.gds
 TOPMETAL2_TOP ?= $(DESIGN_TOP)
 TOPMETAL2_DIR ?= $(BUILD)/topmetal2

@@ -38,11 +38,11 @@ Every edge has three core supply pads, and the core ring on TopMetal1 and TopMet
 pad supply pairs sit on the north and east edges, beside the outputs of the fail-record and result ports.
 
 - The chip's static IR-drop limit is 2% per rail at 1.25 times the larger workload. On the final database of
-  release 1.3 (run 35, ``make ir-drop``) the recount sweep gives 0.39% on ``VDD`` and 0.38% on ``VSS``, and scan
+  release 1.4 (run 37, ``make ir-drop``) the recount sweep gives 0.39% on ``VDD`` and 0.38% on ``VSS``, and scan
   shift 0.18% and 0.20%, each rail fed from its six core pads.
 - The drop of the package and the board adds to the chip's own, so the board must budget it on its side.
 - BIST runs all ten macros at once and draws 71.0 mW at the slow corner, against 38.5 mW for the
-  recount sweep (release 1.3, run 35). Its drop on the chip is 0.46% on ``VDD`` and 0.47% on ``VSS`` at 1.25 times, a figure
+  recount sweep (release 1.4, run 37). Its drop on the chip is 0.46% on ``VDD`` and 0.47% on ``VSS`` at 1.25 times, a figure
   for sizing the test head's supply and not a limit.
 
 Bring-up and reset
@@ -120,8 +120,8 @@ as generated clocks of the scan clock that each carries, and the tester must tre
 them as data. Sign-off of run 30 times them so in shift and capture, with every port's setup and hold met at
 both corners.
 
-Each scan group holds a quarter of the flip-flops, 24% to 26% by the specification. The chains of release 1.3 hold
-2,061, 1,992, 2,054 and 1,997 of its 8,104 flip-flops (run 35), so a pattern takes 2,061 shift cycles, and at each
+Each scan group holds a quarter of the flip-flops, 24% to 26% by the specification. The chains of release 1.4 hold
+2,061, 1,992, 2,054 and 1,997 of its 8,104 flip-flops (run 37), so a pattern takes 2,061 shift cycles, and at each
 of the four shift edges a quarter of the flip-flops switch. Release 1.3 is a new layout, so a tester's scan
 patterns of releases 1.1 and 1.2 do not fit it.
 
@@ -226,16 +226,17 @@ several corners loaded write_timing_model gives every view the slow clock-to-out
 sign-off extracts, with the kit's OpenRCX rules and the resistance of each via cut, and its capacitance is scaled
 to 1.12 times nominal at the slow corner and 0.88 times at the fast one, with resistance left nominal.
 
-``make handoff`` wrote every view above from the final database of release 1.3 (run 35, sha256 59be69d33b6c,
+``make handoff`` wrote every view above from the final database of release 1.4 (run 37, sha256 a5025fe13dbd,
 build/handoff). The die and the pads and their order are those of releases 1.1 and 1.2, since the floorplan
 script places them from the die edge (doc/pinout.rst differs from release 1.2's only in its first line). The core
-of release 1.3 is 2,256 um square, 10 um larger on each side than before, so the core supply ring lies 10 um
-nearer the pad cells.
+of releases 1.3 and 1.4 is 2,256 um square, 10 um larger on each side than release 1.2's, so the core supply ring
+lies 10 um nearer the pad cells. In release 1.4 the ring's two TopMetal2 wires on the north and south edges keep
+5 um apart, the kit's rule TM2.bR, where release 1.3 had 4 um, so there its outer wire lies 1 um nearer still.
 
 Open items
 ----------
 
-Release 1.3 is not signed off. The sign-off command gives ``SIGNOFF OPEN windowpane_ra (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record`` (run 35), with the step goal's miss on
+Release 1.4 is not signed off. The sign-off command gives ``SIGNOFF OPEN windowpane_ra (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record`` (run 37), with the step goal's miss on
 the pending list, and the README's table of targets and results is the record. These items of the specification
 stay open, the first two in signoff/pending with their causes:
 
@@ -245,11 +246,11 @@ stay open, the first two in signoff/pending with their causes:
    * - item
      - figure
    * - allocation step that includes a list rebuild
-     - at most 7,978 cycles by the specification's derivation (section Step time), against 1,100; the longest measured in runs 34 and 35 is 6,759
+     - at most 7,978 cycles by the specification's derivation (section Step time), against 1,100; the longest measured in runs 34, 35 and 37 is 6,759
    * - ranking width
      - one list entry a cycle, where the specification's sizing plans 32
    * - mutants caught by the design's own bench
-     - 26 of 30 with the extra bench in run 35, where the check needs 26, and 80.0% by the design's own bench alone, under the 85% of a release
+     - 26 of 30 with the extra bench in runs 35 and 37, where the check needs 26, and 80.0% by the design's own bench alone, under the 85% of a release
 
 A list rebuild lengthens the analysis of a region with more than 256 rows or columns of multi-fail counts, which
 the test head must allow for in its time-out: a step takes at most 363 cycles (row) or 1,089 cycles (column)

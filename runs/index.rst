@@ -458,3 +458,13 @@ um2. Utilization is cells and macros over the core.
      - 0 router; sign-off DRC 3 of 3
      - 914,146
      - 52.13%
+   * - release 1.4: the supply ring's TopMetal2 wires 5 um apart (kit rule TM2.bR), own deck for that rule (:doc:`37_release_1_4`)
+     - ebb156e (flow), e451c37 (sign-off configuration)
+     - GDS and full sign-off from an empty build folder: SIGNOFF OPEN, 28 passed, goals open on the step goal; own deck 0 TM2.bR markers; own checks pass but step-time (ir-drop passed when run again on a clean tree)
+     - +0.0693 func and bist (sign-off)
+     - 0 (sign-off)
+     - +0.0006 fast (sign-off)
+     - 0
+     - 0 router; sign-off DRC 4 of 4
+     - 914,146
+     - 52.13%

@@ -12,9 +12,10 @@ odb = "$flow/6_final.odb"
 gds = "$flow/6_final.gds"
 
 # OWN DECK
-# The kit's recommended rule TM2.bR (TopMetal2 space beside lines wider than 5 um over a run of more than 50 um)
-# is not among the rules that drc runs, so rules/topmetal2_wide_space.drc checks it; make topmetal2-rule-bad shows
-# that the script fails on a drawn case that breaks the rule.
+# The kit's rule TM2.bR (TopMetal2 space beside lines wider than 5 um over a run of more than 50 um) is in the
+# kit's deck that drc runs, but that deck gave no marker on release 1.3's supply ring, whose TopMetal2 wires were
+# 10 um wide and 4 um apart, nor on two such lines drawn alone. rules/topmetal2_wide_space.drc stands in for it;
+# make topmetal2-rule-bad shows that the script fails on the drawn case that breaks the rule.
 [decks]
 own = ["rules/topmetal2_wide_space.drc"]
 
