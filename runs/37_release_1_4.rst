@@ -56,11 +56,11 @@ Flow
 
 ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a clean clone of commit ebb156e with an empty build folder
 (11:25). Before the sign-off stage began, the clone was brought to commit e451c37 (own deck, configuration,
-Makefile targets, the specification's and the floorplan script's comments). After the run, the comments in the own deck, the
-Makefile and the configuration were corrected: they had said that the sign-off command's drc does not run the
-kit's recommended rules, where its log shows that it runs TM2.bR. No line that the deck or the flow executes
-changed. The floorplan script's change is a comment: ``make picture`` later ran the floorplan stage again for it, which wrote the same database (sha256
-2c6b23ab76a9), and no later stage ran.
+Makefile targets, the specification's and the floorplan script's comments). The floorplan script's change is a
+comment: ``make picture`` later ran the floorplan stage again for it, which wrote the same database (sha256
+2c6b23ab76a9), and no later stage ran. After the run, the comments in the own deck, the Makefile and the
+configuration were corrected: they had said that the sign-off command's drc does not run the kit's recommended
+rules, where its log shows that it runs TM2.bR. No line that the deck or the flow executes changed.
 
 Synthesis 11:25, floorplan and grid 11:26, global placement and scan 11:28, placement 11:29, tree and repairs
 11:35, global route 11:47, detailed route 12:00, three ECO rounds 12:18, fill, extraction and GDS 12:24. The
