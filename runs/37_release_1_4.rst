@@ -194,8 +194,9 @@ sha256) and ``make handoff`` (build/handoff) came from this final database.
    :width: 360
    :alt: the supply ring at the middle of the south edge, TopMetal1 and TopMetal2
 
-CI: ``.ci/run`` with an empty HOME in a clean clone of commit 022dba7: ``ci: 9 passed, 0 failed`` (19 minutes), the
-new step ``topmetal2-bad`` among them.
+CI: ``.ci/run`` with an empty HOME in a clean clone of commit 022dba7, and again of commit a4f8702 (this record, with
+the corrected comments): ``ci: 9 passed, 0 failed`` both times (19 and 20 minutes), the new step ``topmetal2-bad``
+among them.
 
 Not run or open
 ---------------

@@ -224,6 +224,7 @@ What was run for release 1.4 (run 37, runs/37_release_1_4.rst):
   make signoff's recipe did not yet hold, passed on the final GDS by hand (0 markers).
 - On the same final database: `make handoff`, `make pinout`, `make layout-picture`, `make ring-picture` and `make
   picture` (runs/placement.png came out byte for byte as before).
+- `.ci/run` with an empty HOME in a clean clone of commit a4f8702: `ci: 9 passed, 0 failed`.
 - Not run: `signoff run --release`, the `-bad` targets of the own checks other than `make topmetal2-rule-bad`, and
   `make ingress-latency` (same RTL).
 
